@@ -165,13 +165,14 @@ the last has u = 0. Columns leave in the order they arrived.
 3. Recursion
 ============
 
-3.1 Reciprocal
---------------
+3.1 Reciprocals
+---------------
 
-The reciprocal of a count N (0 to 256) is R(N) = round(65536 / N), computed
-as floor((65536 + floor(N/2)) / N), and R(0) = 0. It is 17 bits wide
-(R(1) = 65536). No N in the range gives an exact half, so the rounding needs
-no tie rule.
+The reciprocal of a count N (0 to 256) at F fraction bits is
+R_F(N) = round(2^F / N), computed as floor((2^F + floor(N/2)) / N), with
+R_F(0) = 0. Costs use F = 16 (17 bits, R_16(1) = 65536) and the mean
+disparity uses F = 24 (25 bits). No N in the range gives an exact half, so
+the rounding needs no tie rule.
 
 3.2 Data cost
 -------------
@@ -179,16 +180,18 @@ no tie rule.
 For a segment from u to v let Q = P[v+1] - P[u], field by field. The object
 term is computed as follows.
 
-1. M = SD * SD (38 bits).
-2. T = floor(M * R(N) / 65536).
-3. V = SQ - T, as a signed number.
-4. O = 0 if V <= 0, else floor(V / 64).
+1. W = N * SQ - SD * SD, as a signed number (N times the squared deviation
+   sum, exact).
+2. O = 0 if W <= 0, else floor(W * R_16(N) / 2^22).
 
 The term for class c depends on its kind: G for ground, O for object, K for
 sky. The data cost is D_c = min(S_c + term, 2^20 - 2).
 
-The variance is formed signed and clamped at zero, because the rounded
-reciprocal makes a flat segment come out slightly negative.
+W is formed before the division by N, so a flat segment gives exactly zero
+and no rounded reciprocal can make the variance negative. The clamp at zero
+is kept for the signed form. Forming SQ - SD * SD * R_16(N) / 2^16 instead
+would leave flat segments up to 29,616 above zero (245 rows at 127.9375 px),
+because R_16(N) rounds down for 143 of the counts.
 
 3.3 Costs, masking and minimum
 ------------------------------
@@ -235,8 +238,8 @@ predecessor class stored for class c in record u - 1.
 ------------------
 
 For a stixel from u to v, SDs = SD(P[v+1]) - SD(P[u]) and Ns = N(P[v+1]) -
-N(P[u]). The mean is 0 if Ns = 0, else min(floor((SDs * R(Ns) + 32768) /
-65536), 2047).
+N(P[u]). The mean is 0 if Ns = 0, else
+min(floor((SDs * R_24(Ns) + 2^23) / 2^24), 2047).
 
 4. Schedule and throughput
 ==========================

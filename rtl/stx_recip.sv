@@ -1,19 +1,21 @@
 // ============================================================================
-// stx_recip.sv: rounded reciprocal table, 65536 / N
+// stx_recip.sv: rounded reciprocal table, 2^FRACTION / N
 // ============================================================================
 
-module stx_recip (
-  input  logic [8:0]  count,
-  output logic [16:0] recip
+module stx_recip #(
+  parameter int FRACTION = 16
+) (
+  input  logic [8:0]        count,
+  output logic [FRACTION:0] recip
 );
 
-  typedef logic [16:0] table_t [0:256];
+  typedef logic [FRACTION:0] table_t [0:256];
 
   function automatic table_t fill_table();
     table_t values;
-    values[0] = 17'd0;
+    values[0] = '0;
     for (int n = 1; n <= 256; n++) begin
-      values[n] = 17'((65536 + n / 2) / n);
+      values[n] = (FRACTION+1)'(((64'd1 << FRACTION) + 64'(n / 2)) / 64'(n));
     end
     return values;
   endfunction

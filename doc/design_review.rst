@@ -1,0 +1,129 @@
+..
+   ==========================================================================
+   design_review.rst: faults found in the plan and their cover
+   ==========================================================================
+
+##########################
+Porphyry-STX design review
+##########################
+
+1. Method
+=========
+
+The plan was read against the requirements by reviewers who had no part in
+it. They worked concrete cases through it step by step and recomputed its
+budgets, and reported only faults that they could show with a failing case.
+Nothing was run during the review. The plan was then corrected, and each
+fault below names the test or run of this repository that covers it.
+
+2. Findings
+===========
+
+The findings and their cover are listed in the table below. Severity is
+serious where results are wrong or the block stops, and moderate where a
+budget or a rule is missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 22-bit squared-disparity sum loses 8 bits at 256 rows, and the
+       rounded reciprocal makes a flat segment negative (six rows at
+       40.0 px), so objects lose to every other class.
+     - serious
+     - Squared sum exact at 30 bits, residuals 16 bits, variance signed and
+       clamped at zero before saturation (specification 3.2).
+     - model test of flat segments of every length; bench run ``flat``
+   * - DR-2
+     - The top row's state returns onto E[0] of the next column, and the
+       top row's best class is stored nowhere.
+     - moderate
+     - No row state at v = 255, the top class goes into record 255, E[0]
+       always from START_PRIOR (specification 3.4).
+     - bench run ``consecutive``
+   * - DR-3
+     - After a reset of one domain the bridge replays the last write or
+       invents an access to address 0.
+     - serious
+     - Each side's bridge state is reset by its own reset and by the other
+       domain's flag (specification 7.6).
+     - bench run ``bridge``; bridge tests in ``tests/cdc``
+   * - DR-4
+     - A masked start row cannot be told from a saturated cost, so the walk
+       never reaches row 0 and the credits stop.
+     - serious
+     - Legal costs saturate at 2^20-2, 2^20-1 marks a masked row, ties go
+       to the lower start row then the lower class (specification 3.3).
+     - model tests of saturation and ties; bench run ``saturate``
+   * - DR-5
+     - Settings and ground-table writes take effect mid-column, and a byte
+       write overwrites a whole ground word.
+     - moderate
+     - Shadow bank per slot loaded at the column start, ground writes only
+       out of a frame and only as words (specification 5, interface 4).
+     - bench run ``settings``
+   * - DR-6
+     - Prefix macros between hub and tiles block the tile buses, since only
+       M6 crosses them.
+     - serious
+     - Prefix columns back to back on the spine, half hubs between them and
+       the tiles (floorplan document).
+     - top global route without overflow at macro and channel edges
+   * - DR-7
+     - The tile outline was sized without the scan flops and would start
+       above 62% utilization.
+     - moderate
+     - Outline derived from the synthesized area with scan flops
+       (floorplan document).
+     - ``scripts/check_floorplan.py`` on the placed tile
+   * - R2-1
+     - A backtracker that needs prefix reads finds none after row 88, so a
+       column of 256 one-row stixels with a slow sink takes about 5,900
+       cycles.
+     - serious
+     - Records hold SD and N of P[v+1], so the backtracker never reads the
+       prefix tables (specification 4.3).
+     - bench run ``height1`` with one word per 8 fabric cycles
+   * - R2-2
+     - A reset can look like an acknowledge or a request one cycle before
+       the reset flag arrives, answering OKAY for a lost write.
+     - serious
+     - Received toggles pass two more flops than the reset flag, which
+       cancels the access; held payload registers are not reset
+       (specification 7.6).
+     - skewed-crossing bridge tests in ``tests/cdc``; bench run ``bridge``
+   * - R2-3
+     - After a compute reset the sender holds old and new credits and can
+       overflow the buffer, and a cut column is taken from row 0.
+     - serious
+     - The compute reset clears the sender's credits, beats are discarded
+       until ``col_sof`` (interface 2).
+     - bench run ``reset_comp``; feeder tests in ``tests/units``
+   * - R2-4
+     - A compute reset alone can resend a delivered stixel or withdraw a
+       presented one.
+     - serious
+     - The write pointer crosses one flop later than the reset flag, and
+       the presented word is kept until accepted (specification 7.5).
+     - queue tests in ``tests/cdc``; bench run ``reset_comp``
+   * - R2-5
+     - An AHB access just after ``fab_rst_n`` rises is taken by the bus but
+       lost by the slave.
+     - moderate
+     - Address capture and the wait response work during the release
+       delay (interface 4.1).
+     - bench run ``reset_fab``; release tests in ``tests/cdc``
+   * - R2-6
+     - The reset's asynchronous assertion reaches plain flops with no setup
+       relation, so a refused ground write can hit another row.
+     - serious
+     - The reset passes two plain flops after its synchronizer, so its
+       assertion is synchronous; after such an ERROR the addressed word may
+       hold the old or new value (specification 6.2, interface 4.1).
+     - reset timing in every mode at sign-off; bench run ``bridge``
