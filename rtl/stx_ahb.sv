@@ -1,0 +1,198 @@
+// ============================================================================
+// stx_ahb.sv: AHB-Lite slave, fabric side of the bridge
+// ============================================================================
+
+module stx_ahb (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        comp_rst_seen,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  output logic        br_req,
+  output logic [11:0] br_addr,
+  output logic        br_write,
+  output logic [2:0]  br_size,
+  output logic [31:0] br_wdata,
+  input  logic        br_ack,
+  input  logic [31:0] br_rdata,
+  input  logic        br_err
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ADDRESS,
+    HOLD,
+    WAIT,
+    ERROR_FIRST,
+    ERROR_LAST
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+
+  // ==========================================================================
+  // Acknowledge crossing
+  // ==========================================================================
+
+  logic ack_sync;
+  logic ack_seen;
+  logic new_ack;
+
+  stx_sync #(.STAGES(4), .RESET_VALUE(1'b0)) u_ack_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (br_ack),
+    .q   (ack_sync)
+  );
+
+  assign new_ack = (ack_sync != ack_seen);
+
+  // ==========================================================================
+  // Reset release
+  // ==========================================================================
+
+  // The compute reset flag comes out of its own reset at 1 and is valid two
+  // cycles after rst falls. Requests wait for it, so an access held through
+  // the release is not refused by the flag's reset value.
+  logic settle_early;
+  logic settle_late;
+  logic settling;
+
+  always_ff @(posedge clk) begin
+    settle_early <= rst;
+    settle_late  <= settle_early;
+  end
+
+  assign settling = rst || settle_early || settle_late;
+
+  // An address phase taken while rst is still high is kept for a few cycles,
+  // which covers the release delay of the reset synchronizer. State left
+  // over from before the reset is cleared at once.
+  logic       take;
+  logic       holding;
+  logic [1:0] grace;
+  logic       keep;
+
+  assign take    = ahb_hsel && ahb_hready && ahb_htrans[1]
+                && ((state == IDLE) || (state == ERROR_LAST));
+  assign holding = (state == ADDRESS) || (state == HOLD);
+  assign keep    = take || (holding && (grace != 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      grace <= 2'd3;
+    end else if (rst && keep) begin
+      grace <= grace - 2'd1;
+    end else if (rst) begin
+      grace <= 2'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Transfer sequence
+  // ==========================================================================
+
+  logic data_capture;
+  logic send;
+  logic response;
+
+  always_comb begin
+    state_next   = state;
+    data_capture = 1'b0;
+    send         = 1'b0;
+    response     = 1'b0;
+    case (state)
+      IDLE, ERROR_LAST: begin
+        state_next = IDLE;
+        if (take) begin
+          if (comp_rst_seen && !settling) begin
+            state_next = ERROR_FIRST;
+          end else begin
+            state_next = ADDRESS;
+          end
+        end
+      end
+      ADDRESS, HOLD: begin
+        data_capture = (state == ADDRESS);
+        if (settling) begin
+          state_next = HOLD;
+        end else if (comp_rst_seen) begin
+          state_next = ERROR_FIRST;
+        end else begin
+          send       = 1'b1;
+          state_next = WAIT;
+        end
+      end
+      WAIT: begin
+        if (comp_rst_seen) begin
+          state_next = ERROR_FIRST;
+        end else if (new_ack) begin
+          response   = 1'b1;
+          state_next = br_err ? ERROR_FIRST : IDLE;
+        end
+      end
+      ERROR_FIRST: begin
+        state_next = ERROR_LAST;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst && !keep) begin
+      state         <= IDLE;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+    end else begin
+      state         <= state_next;
+      ahb_hreadyout <= (state_next == IDLE) || (state_next == ERROR_LAST);
+      ahb_hresp     <= (state_next == ERROR_FIRST) || (state_next == ERROR_LAST);
+    end
+  end
+
+  // ==========================================================================
+  // Request toggle
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst || comp_rst_seen) begin
+      br_req   <= 1'b0;
+      ack_seen <= 1'b0;
+    end else begin
+      if (send) begin
+        br_req <= !br_req;
+      end
+      if (response) begin
+        ack_seen <= ack_sync;
+      end
+    end
+  end
+
+  // Request fields and read data are never reset
+  always_ff @(posedge clk) begin
+    if (take) begin
+      br_addr  <= ahb_haddr;
+      br_write <= ahb_hwrite;
+      br_size  <= ahb_hsize;
+    end
+    if (data_capture) begin
+      br_wdata <= ahb_hwdata;
+    end
+    if (response) begin
+      ahb_hrdata <= br_rdata;
+    end
+  end
+
+endmodule
