@@ -77,12 +77,17 @@ of a column, a ``col_eoc`` on a beat other than 127 and a missing
 taken as counted.
 
 After a compute reset the block discards beats, returning their credits,
-until a beat with ``col_sof``, which becomes beat 0.
+until a beat with ``col_sof``, which becomes beat 0. Discarded beats do not
+set STATUS.FRAME_ERR.
 
 A frame is in the feeder from the cycle in which its ``col_sof`` beat is
 registered at the port until the feeder has read the ground table for the
 last row of column FRAME_COLS - 1. A new ``col_sof`` beat on beat 0 starts a
-new frame at column index 0.
+new frame at column index 0. Columns that follow column FRAME_COLS - 1
+without a new ``col_sof`` are computed, and their column index keeps
+counting, but no frame is in the feeder while they are, so the ground table
+is not protected from writes. The sender must start every frame with
+``col_sof``.
 
 3. Stixel stream
 ================
@@ -92,6 +97,9 @@ new frame at column index 0.
 word is accepted, unless the fabric domain is reset. A compute reset alone
 flushes the queue but keeps the presented word until it is accepted.
 ``stx_valid`` is low while the fabric domain is in reset.
+
+A fabric reset discards the words in the queue, the presented word and the
+word read ahead for it, at most 66 words.
 
 The queue holds 64 words. When it is full, and while the fabric domain is in
 reset, the writer waits, and computation stops once the backtracker can no
@@ -120,6 +128,11 @@ An access whose ERROR was caused by a compute reset may still have reached a
 ground-table word, which then holds either its old or its new value. Settings
 and counters are cleared by that reset anyway.
 
+An access taken before the compute reset flag has cleared in the fabric
+domain ends with ERROR. The flag clears at most 4 compute cycles plus 3
+fabric cycles after ``comp_rst_n`` rises, so an access in the first fabric
+cycle after the pin rises ends with ERROR and has no effect.
+
 An address phase taken while the fabric reset is being released (the pin has
 risen and the synchronized reset has not yet ended) is held with
 ``ahb_hreadyout`` low and is completed after the release.
@@ -141,8 +154,8 @@ Offset   Name             Access  Reset       Content
 0x010    FRAME_COLS       RW      960         [9:0] columns in a frame
 0x014    COLUMNS          RO      0           columns finished by the hub
 0x018    STIXELS          RO      0           stixel words written into the queue
-0x01C    CYCLES           RO      0           [15:0] compute cycles of the last column's
-                                              issue
+0x01C    CYCLES           RO      0           [15:0] compute cycles from the last column's
+                                              first issue read to its record 255 write
 0x020    START_PRIOR0..5  RW      0           [19:0] E[0][c], at 0x020 + 4c
 0x040    TRANS0..8        RW      0           [15:0] TRANS[a][b], at 0x040 + 4(3a + b)
 0x400    GROUND0..255     RW      none        expected ground disparity of row r, 7.4 in
@@ -178,8 +191,9 @@ beat into a full buffer                          dropped, STATUS.OVERFLOW set
 ======================
 
 Both resets may be asserted at any time and in any order, and each must be
-held low for at least 24 fabric cycles (40 ns). Ports stop taking transfers
-from the second edge of their clock after the pin falls.
+held low for at least 24 fabric cycles (40 ns). Ports stop taking transfers,
+and outputs show the reset, from the second edge of their clock after the
+pin falls.
 
 =============  =====================================================================
 Port           Around a reset
