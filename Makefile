@@ -1,0 +1,80 @@
+# ==========================================================================
+# Makefile: Porphyry-STX tests, flow and sign-off
+# ==========================================================================
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: all ci ci-steps test model-test cases-check unit-tests turnaround \
+        bench function early signoff signoff-tile signoff-top check-pins \
+        views clean
+
+all: test
+
+# ==========================================================================
+# Tests
+# ==========================================================================
+
+model-test:
+	python3 model/test_stx_model.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+unit-tests:
+	bash tests/tile/run.sh
+	bash tests/units/run.sh
+	bash tests/cdc/run.sh
+	bash tests/hub/run.sh
+
+turnaround:
+	bash tests/turnaround/run.sh
+
+test: model-test cases-check unit-tests turnaround
+
+# ---- sign-off function group
+bench:
+	signoff run signoff/stx_top.toml --only lock,design,bench \
+	    --out build/signoff/stx_top.bench
+
+function:
+	signoff run signoff/stx_top.toml --only lock,design,bench,mutants \
+	    --out build/signoff/stx_top.function
+
+# ==========================================================================
+# Flow
+# ==========================================================================
+
+include flow/tile.mk
+include flow/top.mk
+
+early: tile-early top-early
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+signoff-tile:
+	signoff run signoff/stx_tile.toml
+
+signoff-top:
+	signoff run signoff/stx_top.toml
+
+signoff: signoff-tile signoff-top
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+# One make target a step, in this order.
+CI_STEPS = model-test cases-check unit-tests turnaround function \
+           tile-place tile-check tile-early top-early check-pins
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/stx_tile build/stx_top build/signoff
