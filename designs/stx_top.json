@@ -68,7 +68,8 @@
       "+test=reset_comp +seed=8",
       "+test=reset_fab +seed=9",
       "+test=reset_both +seed=10",
-      "+test=bridge +seed=11"
+      "+test=bridge +seed=11",
+      "+test=backpressure +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,6 +28,7 @@ MAX_TRANS = (1 << model.TRANS_W) - 1
 class Case:
     ground: list
     columns: list = field(default_factory=list)
+    report: str = ""
 
 
 # ============================================================================
@@ -132,6 +133,38 @@ def solve(cells, ground, settings):
 
 def words_of(cells, ground, settings, column):
     return model.stixel_words(model.backtrack(solve(cells, ground, settings).records), column)
+
+
+def solve_shifted(prefix, settings, pick, offset):
+    """Records of a column with the cost of candidate pick = (u, v, c) raised by offset."""
+    rows = len(prefix) - 1
+    height = model.effective_height(settings.hmax, rows)
+    state = [list(settings.start_prior)]
+    starts, preds, costs = [], [], []
+    for v in range(rows):
+        best = [model.COST_MASK] * model.CLASSES
+        best_start = [0] * model.CLASSES
+        for u in range(max(0, v - height + 1), v + 1):
+            data = model.data_cost(model.entry_difference(prefix[v + 1], prefix[u]), settings.kinds)
+            for c in range(model.CLASSES):
+                cost = min(state[u][c] + data[c], model.COST_SAT)
+                if (u, v, c) == pick:
+                    cost = min(cost + offset, model.COST_SAT)
+                if cost < best[c]:
+                    best[c] = cost
+                    best_start[c] = u
+        costs.append(best)
+        starts.append(best_start)
+        if v < rows - 1:
+            next_state, next_preds = model.transition(best, settings)
+            state.append(next_state)
+            preds.append(next_preds)
+        else:
+            preds.append([0] * model.CLASSES)
+
+    best_class = model.top_class(costs[-1])
+    return [model.pack_record(starts[v], preds[v], best_class if v == rows - 1 else 0,
+                              prefix[v + 1].SD, prefix[v + 1].N) for v in range(rows)]
 
 
 # ============================================================================
@@ -297,6 +330,95 @@ def case_height1():
     return case
 
 
+def tie_cells(rng, hmax):
+    # Chain of one-row stixels. The chain class of row r scores 0, those of
+    # rows r-1 and r+1 score 2 and the others 1. With every boundary at 1,
+    # merging two rows costs one unit more than the boundary it saves, and
+    # in most rows only the chain class has a winning one-row candidate. A
+    # class comes back only after the height window, or a taller segment
+    # would tie.
+    chain = []
+    for _ in range(model.ROWS + 2):
+        recent = chain[-min(hmax, model.CLASSES - 1):]
+        chain.append(rng.choice([c for c in range(model.CLASSES) if c not in recent]))
+
+    cells = []
+    block = run = disparity = 0
+    for r in range(model.ROWS):
+        # blocks of zero scores give full-height segments
+        if block == 0 and rng.random() < 0.04:
+            block = rng.randint(4, 10)
+        if block:
+            block -= 1
+            scores = [0] * model.CLASSES
+        else:
+            scores = [1] * model.CLASSES
+            scores[chain[r]] = 2
+            scores[chain[r + 2]] = 2
+            scores[chain[r + 1]] = 0
+
+        # short low-disparity runs
+
+        if run == 0 and rng.random() < 0.03:
+            run = rng.randint(2, 4)
+            disparity = rng.randint(4, 12)
+        if run:
+            run -= 1
+            cells.append(model.pack_cell(disparity + rng.randint(0, 3), 1, scores))
+        else:
+            valid = rng.random() < 0.4
+            cells.append(model.pack_cell(0 if valid else rng.randrange(2048), valid, scores))
+    return cells
+
+
+def tie_sensitivity(case, rng, picks=48):
+    """Share of one-row winners (v, v, c) whose cost raised by 1 or 2 changes the words."""
+    columns = []
+    for index, (cells, settings) in enumerate(case.columns):
+        prefix = model.prefix_column(cells, case.ground)
+        solution = model.solve_column(prefix, settings)
+        if solve_shifted(prefix, settings, None, 0) != solution.records:
+            raise RuntimeError(f"ties: shifted solver differs from the model in column {index}")
+        columns.append((prefix, settings, solution, words_of(cells, case.ground, settings, index)))
+
+    # every class on every tile
+    changed = {1: 0, 2: 0}
+    for k in range(picks):
+        cls, tile = k % model.CLASSES, k // model.CLASSES % model.TILES
+        winners = [(index, v) for index, (_, _, solution, _) in enumerate(columns)
+                   for v in range(tile, model.ROWS, model.TILES) if solution.start[v][cls] == v]
+        if not winners:
+            raise RuntimeError(f"ties: no one-row winner of class {cls} on tile {tile}")
+        index, v = rng.choice(winners)
+        prefix, settings, _, words = columns[index]
+        for offset in changed:
+            records = solve_shifted(prefix, settings, (v, v, cls), offset)
+            if model.stixel_words(model.backtrack(records), index) != words:
+                changed[offset] += 1
+    return {offset: count / picks for offset, count in changed.items()}
+
+
+def case_ties():
+    rng = random.Random(0x5708)
+    case = Case([rng.randrange(4) for _ in range(model.ROWS)])
+    for hmax in (3, 2, 5):
+        trans = [[1] * 3 for _ in range(3)]
+        trans[model.KIND_GROUND][model.KIND_GROUND] = rng.randrange(4)
+        trans[model.KIND_SKY][model.KIND_SKY] = rng.randrange(4)
+        settings = model.Settings(hmax, model.DEFAULT_CLASS_KIND,
+                                  tuple(rng.randrange(4) for _ in range(model.CLASSES)),
+                                  tuple(tuple(row) for row in trans))
+        case.columns.append((tie_cells(rng, hmax), settings))
+
+    # A cost off by one or two units must show in the stixels.
+    share = tie_sensitivity(case, rng)
+    case.report = "raised winners that change the words: " + ", ".join(
+        f"+{offset} {value:.0%}" for offset, value in share.items())
+    if min(share.values()) < 1 / 3:
+        raise RuntimeError(f"ties: too few raised winners change the words ({case.report})")
+    return case
+
+
 CASES = {
     "random": case_random,
     "consecutive": case_consecutive,
@@ -305,6 +427,7 @@ CASES = {
     "settings": case_settings,
     "workload": case_workload,
     "height1": case_height1,
+    "ties": case_ties,
 }
 
 
@@ -344,7 +467,8 @@ def main():
     failed = 0
     for name in names:
         started = time.time()
-        files = render(CASES[name]())
+        case = CASES[name]()
+        files = render(case)
         folder = os.path.join(args.out, name)
         size = sum(len(text) for text in files.values())
         if args.check:
@@ -361,6 +485,8 @@ def main():
         meta = parse_hex(files["meta.hex"], 32)
         print(f"{name:12s} columns {meta[0]:2d}  stixels {meta[1]:4d}  "
               f"{size / 1024:6.1f} KB  {time.time() - started:5.2f} s  {status}")
+        if case.report:
+            print(f"{'':12s} {case.report}")
     return 1 if failed else 0
 
 

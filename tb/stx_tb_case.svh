@@ -84,6 +84,35 @@
     note($sformatf("case %s: %0d columns, %0d stixel words", name, case_cols, case_words));
   endtask
 
+  // Column i of the longer stream replays column i mod C of the files, and
+  // its words carry column index i.
+  task automatic extend_case(input int count);
+    int source;
+    int words;
+    if (count > MAX_COLS) begin
+      fail_fatal($sformatf("case %s: %0d columns asked for, at most %0d", case_name, count, MAX_COLS));
+      return;
+    end
+    words = case_words;
+    for (int column = case_cols; column < count; column++) begin
+      source = column % case_cols;
+      for (int k = 0; k < BEATS; k++) case_beat[column * BEATS + k] = case_beat[source * BEATS + k];
+      for (int i = 0; i < SET_WORDS; i++)
+        case_set[column * SET_WORDS + i] = case_set[source * SET_WORDS + i];
+      for (int i = case_first[source]; i < case_first[source + 1]; i++) begin
+        case_exp[words]        = case_exp[i];
+        case_exp[words][48:39] = 10'(column);
+        words++;
+      end
+      case_first[column + 1] = words;
+    end
+    case_exp[words] = NO_WORD;
+    note($sformatf("case %s: %0d columns as %0d, %0d stixel words", case_name, case_cols, count, words));
+    case_cols       = count;
+    case_words      = words;
+    case_frame_cols = count;
+  endtask
+
   function automatic logic [31:0] case_setting(int column, int index);
     return case_set[column * SET_WORDS + index];
   endfunction

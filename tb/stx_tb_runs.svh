@@ -241,6 +241,46 @@
   endtask
 
   // ==========================================================================
+  // Slow stixel sink
+  // ==========================================================================
+
+  // The ties case, replayed to five columns so that the start of column 4
+  // depends on the walk of column 0, against a sink that takes one word in
+  // CRAWL_PERIOD fabric cycles. A column's words take longer than its
+  // computation, so the queue fills, the walk stalls and the hub waits for
+  // the backtrack table. Without a stall a column waits at most one column
+  // time, so the longest hold must exceed that by a full column of
+  // candidate words.
+  localparam int BACKPRESSURE_COLS = 5;
+  localparam int COLUMN_CYCLES     = 5000;
+  localparam int CANDIDATE_CYCLES  = 4224;
+
+  task automatic run_backpressure();
+    load_case("ties");
+    extend_case(BACKPRESSURE_COLS);
+    watchdog_ns = $realtime + 30000.0 + case_cols * 14000.0
+                  + case_words * CRAWL_PERIOD * 2.0 * FAB_HALF_NS;
+    bus_random     = 1;
+    feed_delay_max = 0;
+    program_case(1, 1);
+    sink_mode = SINK_CRAWL;
+    sb_begin(0, case_words);
+    held_begin();
+    start_case(0, case_cols, 0);
+    wait_stixels("backpressure");
+    held_watch = 0;
+    check_counters(case_cols, case_words, "backpressure");
+
+    note($sformatf("column stream held for %0d compute cycles, %0d in the longest stretch",
+                   held_cycles, held_longest));
+    if (held_column != case_cols)
+      fail($sformatf("%0d of %0d columns started", held_column, case_cols));
+    if (held_longest < COLUMN_CYCLES + CANDIDATE_CYCLES)
+      fail($sformatf("longest hold %0d cycles, below %0d: the stall did not span a column",
+                     held_longest, COLUMN_CYCLES + CANDIDATE_CYCLES));
+  endtask
+
+  // ==========================================================================
   // Compute reset in mid-traffic
   // ==========================================================================
 
@@ -675,6 +715,7 @@
     sink_mode = SINK_RANDOM; sink_count = 0; fab_epoch = 0;
     hold_pending = 0; hold_epoch = 0; hold_word = '0;
     program_done = 0;
+    held_watch = 0; held_cycles = 0; held_run = 0; held_longest = 0; held_column = 0;
     run_go = 0; run_done = 0; run_known = 0;
     case_cols = 0; case_words = 0; case_frame_cols = 0;
   endtask
@@ -694,17 +735,18 @@
       end \
     end
 
-  `STX_RUN("random",      run_random())
-  `STX_RUN("consecutive", run_case("consecutive", 0, SINK_ALWAYS, 0, 0))
-  `STX_RUN("flat",        run_case("flat", 15, SINK_RANDOM, 1, 300))
-  `STX_RUN("saturate",    run_case("saturate", 5, SINK_RANDOM, 1, 100))
-  `STX_RUN("settings",    run_settings())
-  `STX_RUN("workload",    run_workload())
-  `STX_RUN("height1",     run_case("height1", 0, SINK_SLOW, 0, 0))
-  `STX_RUN("reset_comp",  run_reset_comp())
-  `STX_RUN("reset_fab",   run_reset_fab())
-  `STX_RUN("reset_both",  run_reset_both())
-  `STX_RUN("bridge",      run_bridge())
+  `STX_RUN("random",       run_random())
+  `STX_RUN("consecutive",  run_case("consecutive", 0, SINK_ALWAYS, 0, 0))
+  `STX_RUN("flat",         run_case("flat", 15, SINK_RANDOM, 1, 300))
+  `STX_RUN("saturate",     run_case("saturate", 5, SINK_RANDOM, 1, 100))
+  `STX_RUN("settings",     run_settings())
+  `STX_RUN("workload",     run_workload())
+  `STX_RUN("height1",      run_case("height1", 0, SINK_SLOW, 0, 0))
+  `STX_RUN("reset_comp",   run_reset_comp())
+  `STX_RUN("reset_fab",    run_reset_fab())
+  `STX_RUN("reset_both",   run_reset_both())
+  `STX_RUN("bridge",       run_bridge())
+  `STX_RUN("backpressure", run_backpressure())
 
   initial begin
     wait (run_go);

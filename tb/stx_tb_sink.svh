@@ -6,6 +6,10 @@
   localparam int SINK_RANDOM = 1;
   localparam int SINK_SLOW   = 2;
   localparam int SINK_HOLD   = 3;
+  localparam int SINK_CRAWL  = 4;
+
+  // ready in one fabric cycle of CRAWL_PERIOD
+  localparam int CRAWL_PERIOD = 48;
 
   // ==========================================================================
   // Scoreboard
@@ -128,6 +132,7 @@
       SINK_ALWAYS: stx_ready <= 1'b1;
       SINK_RANDOM: stx_ready <= chance(60);
       SINK_SLOW:   stx_ready <= (sink_count % 8 == 0);
+      SINK_CRAWL:  stx_ready <= (sink_count % CRAWL_PERIOD == 0);
       default:     stx_ready <= 1'b0;
     endcase
     if (!fab_rst_n) stx_ready <= 1'b0;

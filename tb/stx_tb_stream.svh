@@ -213,3 +213,65 @@
     if (check) check_okay("programming");
     bus_release();
   endtask
+
+  // ==========================================================================
+  // Stream held by the block
+  // ==========================================================================
+
+  // Column c starts in the feeder only once its slot is free, that is once
+  // column c-2 has left the hub, which starts it only after the walk of
+  // column c-4 has ended. By then the words of columns up to c-4 that are
+  // not yet accepted fit in the queue, the word presented, the word read
+  // ahead and the writer and backtracker stages.
+  localparam int STARTED_BEATS = 16;
+  localparam int WALK_SLACK    = QUEUE_WORDS + 8;
+  localparam int RESUME_CYCLES = 15000;
+
+  bit held_watch;
+  int held_cycles;
+  int held_run;
+  int held_longest;
+  int held_column;
+  int accepted_at [MAX_COLS];
+
+  task automatic held_begin();
+    held_cycles  = 0;
+    held_run     = 0;
+    held_longest = 0;
+    held_column  = 0;
+    foreach (accepted_at[i]) accepted_at[i] = -1;
+    held_watch   = 1;
+  endtask
+
+  always @(posedge comp_clk) begin : held_monitor
+    if (held_watch && comp_rst_n) begin
+      // no credit while beats wait
+      if (snd_credits == 0 && snd_next < snd_end && col_credit !== 1'b1) begin
+        held_cycles++;
+        held_run++;
+        if (held_run > held_longest) held_longest = held_run;
+      end else begin
+        held_run = 0;
+      end
+
+      // last word of a column accepted
+      for (int c = 0; c < case_cols; c++)
+        if (accepted_at[c] < 0 && sb_index >= case_first[c + 1]) accepted_at[c] = comp_cycle;
+
+      // start of the next column
+      if (held_column < case_cols
+          && snd_returned - CREDITS > held_column * BEATS + STARTED_BEATS) begin
+        if (held_column >= 4 && sb_index < case_first[held_column - 3] - WALK_SLACK)
+          fail($sformatf("column %0d started with %0d words of columns up to %0d accepted, at least %0d expected",
+                         held_column, sb_index, held_column - 4,
+                         case_first[held_column - 3] - WALK_SLACK));
+        held_column++;
+      end
+
+      // credits back once the table is free
+      if (held_column >= 4 && held_column < case_cols && accepted_at[held_column - 4] >= 0
+          && comp_cycle - accepted_at[held_column - 4] == RESUME_CYCLES)
+        fail($sformatf("column %0d not started %0d cycles after the last word of column %0d",
+                       held_column, RESUME_CYCLES, held_column - 4));
+    end
+  end
