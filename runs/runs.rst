@@ -1,0 +1,50 @@
+..
+   ==========================================================================
+   runs.rst: table of implementation runs
+   ==========================================================================
+
+##################
+Porphyry-STX runs
+##################
+
+1. Table
+========
+
+Every run that reached a stage worth recording is listed below. Setup
+figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
+specification's uncertainty, in the ``func`` mode unless stated. Slack at
+placement uses wire parasitics estimated from placement and ideal clocks.
+Hold is at the fast corner. A dash marks a figure that the stage does not
+give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 16 10 10 10 10 8 12 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - T1
+     - stx_tile
+     - detailed placement
+     - +39.7
+     - 0
+     - 0.0 (ideal)
+     - --
+     - --
+     - 4,323
+     - 28,582
+
+2. Records
+==========
+
+The runs that decided something have a record of their own:
+
+- ``stx_tile_place.rst``: first tile placement (run T1).
