@@ -23,6 +23,11 @@ FILE_WIDTHS = {"meta.hex": 32, "ground.hex": 32, "settings.hex": 32,
 MAX_PRIOR = (1 << model.PRIOR_W) - 1
 MAX_TRANS = (1 << model.TRANS_W) - 1
 
+# End rows of at most TURNAROUND words, where the one-row candidate takes
+# E[v] in the cycle after its write.
+TURNAROUND = 10
+BYPASS_ROWS = TURNAROUND * model.TILES
+
 
 @dataclass
 class Case:
@@ -135,16 +140,37 @@ def words_of(cells, ground, settings, column):
     return model.stixel_words(model.backtrack(solve(cells, ground, settings).records), column)
 
 
-def solve_shifted(prefix, settings, pick, offset):
-    """Records of a column with the cost of candidate pick = (u, v, c) raised by offset."""
+def solve_shifted(prefix, settings, pick, offset, solution=None):
+    """Records of a column with the cost of candidate pick = (u, v, c) raised by offset.
+
+    With the column's solution given, the rows below the pick are taken from
+    it, and so are the starts and predecessors above once a height window of
+    row states is the solution's plus one amount, unless that reaches the
+    saturation.
+    """
     rows = len(prefix) - 1
     height = model.effective_height(settings.hmax, rows)
-    state = [list(settings.start_prior)]
-    starts, preds, costs = [], [], []
-    for v in range(rows):
+    first = pick[1] if solution else 0
+    if solution:
+        state = [list(e) for e in solution.state[:first + 1]]
+        starts, preds, costs = solution.start[:first], solution.pred[:first], solution.cost[:first]
+        peak = max(max(row) for row in solution.state + solution.cost)
+    else:
+        state = [list(settings.start_prior)]
+        starts, preds, costs = [], [], []
+    for v in range(first, rows):
+        window = range(max(0, v - height + 1), v + 1)
+        if solution and v > first:
+            shift = state[v][0] - solution.state[v][0]
+            if peak + shift < model.COST_SAT and all(
+                    a - b == shift for u in window for a, b in zip(state[u], solution.state[u])):
+                starts += solution.start[v:]
+                preds += solution.pred[v:]
+                costs += [[cost + shift for cost in row] for row in solution.cost[v:]]
+                break
         best = [model.COST_MASK] * model.CLASSES
         best_start = [0] * model.CLASSES
-        for u in range(max(0, v - height + 1), v + 1):
+        for u in window:
             data = model.data_cost(model.entry_difference(prefix[v + 1], prefix[u]), settings.kinds)
             for c in range(model.CLASSES):
                 cost = min(state[u][c] + data[c], model.COST_SAT)
@@ -330,23 +356,36 @@ def case_height1():
     return case
 
 
-def tie_cells(rng, hmax):
+def tie_cells(rng, hmax, coverage):
     # Chain of one-row stixels. The chain class of row r scores 0, those of
     # rows r-1 and r+1 score 2 and the others 1. With every boundary at 1,
     # merging two rows costs one unit more than the boundary it saves, and
     # in most rows only the chain class has a winning one-row candidate. A
     # class comes back only after the height window, or a taller segment
-    # would tie.
+    # would tie. In the bypass rows the chain spreads every class over every
+    # tile, counted in coverage over the columns, and no block or run
+    # breaks it.
     chain = []
-    for _ in range(model.ROWS + 2):
+    for r in range(-1, model.ROWS + 1):
         recent = chain[-min(hmax, model.CLASSES - 1):]
-        chain.append(rng.choice([c for c in range(model.CLASSES) if c not in recent]))
+        allowed = [c for c in range(model.CLASSES) if c not in recent]
+
+        # bypass rows: the class least used on the row's tile so far
+        if 0 <= r < BYPASS_ROWS:
+            tile = r % model.TILES
+            fewest = min(coverage[c][tile] for c in allowed)
+            allowed = [c for c in allowed if coverage[c][tile] == fewest]
+        chain.append(rng.choice(allowed))
+        if 0 <= r < BYPASS_ROWS:
+            coverage[chain[-1]][tile] += 1
 
     cells = []
     block = run = disparity = 0
     for r in range(model.ROWS):
+        shaped = r < BYPASS_ROWS
+
         # blocks of zero scores give full-height segments
-        if block == 0 and rng.random() < 0.04:
+        if block == 0 and not shaped and rng.random() < 0.04:
             block = rng.randint(4, 10)
         if block:
             block -= 1
@@ -359,7 +398,7 @@ def tie_cells(rng, hmax):
 
         # short low-disparity runs
 
-        if run == 0 and rng.random() < 0.03:
+        if run == 0 and not shaped and rng.random() < 0.03:
             run = rng.randint(2, 4)
             disparity = rng.randint(4, 12)
         if run:
@@ -371,51 +410,108 @@ def tie_cells(rng, hmax):
     return cells
 
 
-def tie_sensitivity(case, rng, picks=48):
-    """Share of one-row winners (v, v, c) whose cost raised by 1 or 2 changes the words."""
+def solve_columns(case):
+    """Prefix, settings, solution and words of each column of a case."""
     columns = []
     for index, (cells, settings) in enumerate(case.columns):
         prefix = model.prefix_column(cells, case.ground)
         solution = model.solve_column(prefix, settings)
         if solve_shifted(prefix, settings, None, 0) != solution.records:
             raise RuntimeError(f"ties: shifted solver differs from the model in column {index}")
+        bottom = (0, 0, model.backtrack(solution.records)[-1].cls)
+        if solve_shifted(prefix, settings, bottom, 1, solution) != \
+                solve_shifted(prefix, settings, bottom, 1):
+            raise RuntimeError(f"ties: shortened shifted solver differs in column {index}")
         columns.append((prefix, settings, solution, words_of(cells, case.ground, settings, index)))
+    return columns
 
+
+def raised_changes(columns, index, pick, offsets):
+    """Offsets by which raising candidate pick of column index changes the words."""
+    prefix, settings, solution, words = columns[index]
+    return {offset for offset in offsets
+            if model.stixel_words(model.backtrack(
+                solve_shifted(prefix, settings, pick, offset, solution)), index) != words}
+
+
+def one_row_winners(columns, cls, tile, rows=model.ROWS):
+    """(column, v) of each winning candidate (v, v, cls) with v on the tile and below rows."""
+    return [(index, v) for index, (_, _, solution, _) in enumerate(columns)
+            for v in range(tile, rows, model.TILES) if solution.start[v][cls] == v]
+
+
+def tie_sensitivity(columns, rng, picks=48):
+    """Share of one-row winners (v, v, c) whose cost raised by 1 or 2 changes the words."""
     # every class on every tile
     changed = {1: 0, 2: 0}
     for k in range(picks):
         cls, tile = k % model.CLASSES, k // model.CLASSES % model.TILES
-        winners = [(index, v) for index, (_, _, solution, _) in enumerate(columns)
-                   for v in range(tile, model.ROWS, model.TILES) if solution.start[v][cls] == v]
+        winners = one_row_winners(columns, cls, tile)
         if not winners:
             raise RuntimeError(f"ties: no one-row winner of class {cls} on tile {tile}")
         index, v = rng.choice(winners)
-        prefix, settings, _, words = columns[index]
-        for offset in changed:
-            records = solve_shifted(prefix, settings, (v, v, cls), offset)
-            if model.stixel_words(model.backtrack(records), index) != words:
-                changed[offset] += 1
+        for offset in raised_changes(columns, index, (v, v, cls), changed):
+            changed[offset] += 1
     return {offset: count / picks for offset, count in changed.items()}
+
+
+def bypass_sensitivity(columns, rng, tries=4):
+    """Share of one-row winners in the bypass rows whose cost raised by 1 or 2
+    changes the words, with the (class, tile) pairs where no raise by 2 does."""
+    changed = {1: 0, 2: 0}
+    picks = 0
+    missed = []
+    for cls in range(model.CLASSES):
+        for tile in range(model.TILES):
+            winners = one_row_winners(columns, cls, tile, BYPASS_ROWS)
+            chosen = rng.sample(winners, min(tries, len(winners)))
+            hits = 0
+            for index, v in chosen:
+                offsets = raised_changes(columns, index, (v, v, cls), changed)
+                for offset in offsets:
+                    changed[offset] += 1
+                hits += 2 in offsets
+            picks += len(chosen)
+            if not hits:
+                missed.append((cls, tile))
+    return {offset: count / max(picks, 1) for offset, count in changed.items()}, missed
 
 
 def case_ties():
     rng = random.Random(0x5708)
     case = Case([rng.randrange(4) for _ in range(model.ROWS)])
-    for hmax in (3, 2, 5):
+    coverage = [[0] * model.TILES for _ in range(model.CLASSES)]
+
+    # The fourth column has two classes of each kind, one object as kind 3.
+    # Neighbouring chain classes can share a kind, so every boundary there
+    # costs one unit.
+    for hmax, class_kind, same_kind in ((3, model.DEFAULT_CLASS_KIND, range(4)),
+                                        (2, model.DEFAULT_CLASS_KIND, range(4)),
+                                        (5, model.DEFAULT_CLASS_KIND, range(4)),
+                                        (4, 0x92C, (1,))):
         trans = [[1] * 3 for _ in range(3)]
-        trans[model.KIND_GROUND][model.KIND_GROUND] = rng.randrange(4)
-        trans[model.KIND_SKY][model.KIND_SKY] = rng.randrange(4)
-        settings = model.Settings(hmax, model.DEFAULT_CLASS_KIND,
+        trans[model.KIND_GROUND][model.KIND_GROUND] = rng.choice(same_kind)
+        trans[model.KIND_SKY][model.KIND_SKY] = rng.choice(same_kind)
+        settings = model.Settings(hmax, class_kind,
                                   tuple(rng.randrange(4) for _ in range(model.CLASSES)),
                                   tuple(tuple(row) for row in trans))
-        case.columns.append((tie_cells(rng, hmax), settings))
+        case.columns.append((tie_cells(rng, hmax, coverage), settings))
 
-    # A cost off by one or two units must show in the stixels.
-    share = tie_sensitivity(case, rng)
+    # A cost off by one or two units must show in the stixels, and in the
+    # bypass rows on every class and tile.
+    columns = solve_columns(case)
+    share = tie_sensitivity(columns, rng)
+    bypass, missed = bypass_sensitivity(columns, rng)
     case.report = "raised winners that change the words: " + ", ".join(
-        f"+{offset} {value:.0%}" for offset, value in share.items())
+        f"+{offset} {value:.0%}" for offset, value in share.items()) + \
+        "; bypass rows: " + ", ".join(f"+{offset} {value:.0%}" for offset, value in bypass.items())
     if min(share.values()) < 1 / 3:
         raise RuntimeError(f"ties: too few raised winners change the words ({case.report})")
+    if missed:
+        raise RuntimeError("ties: no raise by 2 changes the words in the bypass rows for "
+                           + ", ".join(f"class {c} tile {k}" for c, k in missed))
+    if bypass[2] < 1 / 2:
+        raise RuntimeError(f"ties: too few raised bypass winners change the words ({case.report})")
     return case
 
 
