@@ -47,6 +47,7 @@ function:
 
 include flow/tile.mk
 include flow/top.mk
+include flow/checks.mk
 
 early: tile-early top-early
 
@@ -67,8 +68,8 @@ signoff: signoff-tile signoff-top
 # ==========================================================================
 
 # One make target a step, in this order.
-CI_STEPS = model-test cases-check unit-tests turnaround function \
-           tile-place tile-check tile-early top-early check-pins
+CI_STEPS = model-test cases-check unit-tests turnaround xprop function \
+           tile-place tile-check vt-tile tile-early top-early
 
 ci-steps:
 	@echo $(CI_STEPS)

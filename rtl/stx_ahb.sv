@@ -75,27 +75,24 @@ module stx_ahb (
 
   assign settling = rst || settle_early || settle_late;
 
-  // An address phase taken while rst is still high is kept for a few cycles,
-  // which covers the release delay of the reset synchronizer. State left
-  // over from before the reset is cleared at once.
+  // An address phase taken while rst is still high is kept for up to four
+  // cycles, which covers the release delay of the reset synchronizer. State
+  // left over from before the reset is cleared at once. The history is taken
+  // from the bus pins alone, so it is known after four cycles of reset even
+  // when every flop starts unknown.
   logic       take;
+  logic       bus_take;
   logic       holding;
-  logic [1:0] grace;
+  logic [3:0] take_history;
   logic       keep;
 
-  assign take    = ahb_hsel && ahb_hready && ahb_htrans[1]
-                && ((state == IDLE) || (state == ERROR_LAST));
-  assign holding = (state == ADDRESS) || (state == HOLD);
-  assign keep    = take || (holding && (grace != 2'd0));
+  assign bus_take = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign take     = bus_take && ((state == IDLE) || (state == ERROR_LAST));
+  assign holding  = (state == ADDRESS) || (state == HOLD);
+  assign keep     = take || (holding && (take_history != 4'd0));
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      grace <= 2'd3;
-    end else if (rst && keep) begin
-      grace <= grace - 2'd1;
-    end else if (rst) begin
-      grace <= 2'd0;
-    end
+    take_history <= {take_history[2:0], bus_take};
   end
 
   // ==========================================================================
