@@ -6,7 +6,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-steps test model-test cases-check unit-tests turnaround \
-        bench function early signoff signoff-tile signoff-top check-pins \
+        bench function early top-early signoff signoff-tile signoff-top check-pins \
         views clean
 
 all: test
@@ -38,7 +38,7 @@ bench:
 	    --out build/signoff/stx_top.bench
 
 function:
-	signoff run signoff/stx_top.toml --only lock,design,bench,mutants \
+	signoff run signoff/stx_top.toml --only lock,design,bench,mutants -j 6 \
 	    --out build/signoff/stx_top.function
 
 # ==========================================================================
@@ -48,6 +48,10 @@ function:
 include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
+
+top-early: top-synth
+	signoff run signoff/stx_top.toml --early $(TOP_BUILD)/synth/1_synth.v \
+	    --out build/signoff/stx_top.early
 
 early: tile-early top-early
 

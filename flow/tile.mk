@@ -1,5 +1,5 @@
 # ==========================================================================
-# tile.mk: segment-cost tile from RTL to a placed database
+# tile.mk: segment-cost tile from RTL to GDS and views
 # ==========================================================================
 
 TILE_BUILD ?= build/stx_tile
@@ -27,7 +27,8 @@ TILE_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             REPORTS_DIR=$(abspath $(TILE_BUILD))/reports/synth \
             OBJECTS_DIR=$(abspath $(TILE_BUILD))/orfs/objects
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-check tile-early
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-check tile-early \
+        tile-cts tile-route tile-eco tile-final tile-final-views
 
 tile-synth:
 	@$(TILE_STAGE) $(TILE_BUILD)/synth/1_synth.odb $(TILE_BUILD)/logs/1_synth.log \
@@ -58,6 +59,40 @@ tile-place: tile-scan
 	    $(TILE_BUILD)/4_scan.odb flow/stx_tile/place.tcl flow/common/layout_image.py \
 	    flow/common/corners.tcl constraints/stx_tile.sdc -- \
 	    $(TILE_OPENROAD) flow/stx_tile/place.tcl
+
+# ---- clock tree and routing
+# These stages run five threads.
+TILE_OPENROAD5 = env TILE_BUILD=$(TILE_BUILD) nice openroad -threads 5 -no_init -no_splash -exit
+
+tile-cts: tile-place
+	@$(TILE_STAGE) $(TILE_BUILD)/6_cts.odb $(TILE_BUILD)/logs/6_cts.log \
+	    $(TILE_BUILD)/5_place.odb flow/stx_tile/cts.tcl \
+	    flow/common/corners.tcl constraints/stx_tile.sdc -- \
+	    $(TILE_OPENROAD5) flow/stx_tile/cts.tcl
+
+tile-route: tile-cts
+	@$(TILE_STAGE) $(TILE_BUILD)/7_route.odb $(TILE_BUILD)/logs/7_route.log \
+	    $(TILE_BUILD)/6_cts.odb flow/stx_tile/route.tcl \
+	    flow/common/corners.tcl constraints/stx_tile.sdc -- \
+	    $(TILE_OPENROAD5) flow/stx_tile/route.tcl
+
+# ---- final database, GDS and views
+TILE_ROUTED = 7_route.odb
+
+tile-final: tile-route
+	@$(TILE_STAGE) $(TILE_BUILD)/final/final.gds $(TILE_BUILD)/logs/8_final.log \
+	    $(TILE_BUILD)/$(TILE_ROUTED) flow/stx_tile/finish.tcl -- \
+	    env TILE_ROUTED=$(TILE_ROUTED) $(TILE_OPENROAD5) flow/stx_tile/finish.tcl
+
+tile-final-views: tile-final
+	@$(TILE_STAGE) $(TILE_BUILD)/views/stx_tile.lef $(TILE_BUILD)/logs/9_views_lef.log \
+	    $(TILE_BUILD)/final/final.odb flow/stx_tile/views.tcl -- \
+	    env TILE_VIEW=lef $(TILE_OPENROAD5) flow/stx_tile/views.tcl
+	@for corner in slow fast typical; do \
+	    $(TILE_STAGE) $(TILE_BUILD)/views/stx_tile_$$corner.lib $(TILE_BUILD)/logs/9_views_$$corner.log \
+	        $(TILE_BUILD)/final/final.odb flow/stx_tile/views.tcl constraints/stx_tile.sdc -- \
+	        env TILE_VIEW=$$corner $(TILE_OPENROAD5) flow/stx_tile/views.tcl || exit 1; \
+	done
 
 # ---- checks
 tile-check: tile-place

@@ -36,6 +36,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into two chains after synthesis"
 
+# ---- power -------------------------------------------------------------------
+# The top feeds the M6 straps from its M7 straps, which cross them every
+# 12.96 um. The points are those of u_tile0, the copy that the workload
+# runs, mirrored as it stands (VDD at x = 0.852 + 12.96 k, VSS at
+# x = 7.332 + 12.96 k); the one at x = 0.852 misses the strap's end.
+[power]
+sources.VDD = [["M6", 13.812, 2.544], ["M6", 26.772, 2.544], ["M6", 39.732, 2.544], ["M6", 52.692, 2.544], ["M6", 65.652, 2.544], ["M6", 78.612, 2.544], ["M6", 91.572, 2.544], ["M6", 104.532, 2.544], ["M6", 13.812, 15.504], ["M6", 26.772, 15.504], ["M6", 39.732, 15.504], ["M6", 52.692, 15.504], ["M6", 65.652, 15.504], ["M6", 78.612, 15.504], ["M6", 91.572, 15.504], ["M6", 104.532, 15.504], ["M6", 13.812, 28.464], ["M6", 26.772, 28.464], ["M6", 39.732, 28.464], ["M6", 52.692, 28.464], ["M6", 65.652, 28.464], ["M6", 78.612, 28.464], ["M6", 91.572, 28.464], ["M6", 104.532, 28.464], ["M6", 13.812, 41.424], ["M6", 26.772, 41.424], ["M6", 39.732, 41.424], ["M6", 52.692, 41.424], ["M6", 65.652, 41.424], ["M6", 78.612, 41.424], ["M6", 91.572, 41.424], ["M6", 104.532, 41.424], ["M6", 13.812, 54.384], ["M6", 26.772, 54.384], ["M6", 39.732, 54.384], ["M6", 52.692, 54.384], ["M6", 65.652, 54.384], ["M6", 78.612, 54.384], ["M6", 91.572, 54.384], ["M6", 104.532, 54.384], ["M6", 13.812, 67.344], ["M6", 26.772, 67.344], ["M6", 39.732, 67.344], ["M6", 52.692, 67.344], ["M6", 65.652, 67.344], ["M6", 78.612, 67.344], ["M6", 91.572, 67.344], ["M6", 104.532, 67.344]]
+sources.VSS = [["M6", 7.332, 2.16], ["M6", 20.292, 2.16], ["M6", 33.252, 2.16], ["M6", 46.212, 2.16], ["M6", 59.172, 2.16], ["M6", 72.132, 2.16], ["M6", 85.092, 2.16], ["M6", 98.052, 2.16], ["M6", 7.332, 15.12], ["M6", 20.292, 15.12], ["M6", 33.252, 15.12], ["M6", 46.212, 15.12], ["M6", 59.172, 15.12], ["M6", 72.132, 15.12], ["M6", 85.092, 15.12], ["M6", 98.052, 15.12], ["M6", 7.332, 28.08], ["M6", 20.292, 28.08], ["M6", 33.252, 28.08], ["M6", 46.212, 28.08], ["M6", 59.172, 28.08], ["M6", 72.132, 28.08], ["M6", 85.092, 28.08], ["M6", 98.052, 28.08], ["M6", 7.332, 41.04], ["M6", 20.292, 41.04], ["M6", 33.252, 41.04], ["M6", 46.212, 41.04], ["M6", 59.172, 41.04], ["M6", 72.132, 41.04], ["M6", 85.092, 41.04], ["M6", 98.052, 41.04], ["M6", 7.332, 54.0], ["M6", 20.292, 54.0], ["M6", 33.252, 54.0], ["M6", 46.212, 54.0], ["M6", 59.172, 54.0], ["M6", 72.132, 54.0], ["M6", 85.092, 54.0], ["M6", 98.052, 54.0], ["M6", 7.332, 66.96], ["M6", 20.292, 66.96], ["M6", 33.252, 66.96], ["M6", 46.212, 66.96], ["M6", 59.172, 66.96], ["M6", 72.132, 66.96], ["M6", 85.092, 66.96], ["M6", 98.052, 66.96]]
+
 # ---- memories of the top's bench -------------------------------------------
 [[macro]]
 name  = "fakeram7_64x256"

@@ -1,0 +1,95 @@
+# ==========================================================================
+# top.mk: top-level stages to placement, and tile views
+# ==========================================================================
+
+TOP_BUILD ?= build/stx_top
+TOP_RTL   ?= $(filter-out rtl/stx_tile%,$(sort $(wildcard rtl/*.sv)))
+
+TOP_STAGE    = flow/common/stage.sh
+TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 4 -no_init -no_splash -exit
+TOP_SDC      = constraints/stx_top.common.tcl constraints/stx_top.func.sdc constraints/stx_top.shift.sdc
+
+# ---- tile views
+# The placed tile gives the abstract and one Liberty view a corner, each
+# written in a session of its own. Until the tile is placed, stand-ins of
+# the planned outline with the RTL's ports take their place.
+TILE_VIEWS  = build/stx_tile/views
+TILE_PLACED = build/stx_tile/5_place.odb
+
+ifneq ($(wildcard $(TILE_PLACED)),)
+TOP_TILE_VIEWS = $(TILE_VIEWS)/stx_tile.lef $(TILE_VIEWS)/stx_tile_slow.lib
+else
+TOP_TILE_VIEWS = $(TOP_BUILD)/placeholder/stx_tile.lef $(TOP_BUILD)/placeholder/stx_tile.lib
+endif
+
+.PHONY: tile-views top-placeholder top-synth top-floorplan top-pdn top-scan top-place top-pins
+
+tile-views:
+	@$(TOP_STAGE) $(TILE_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
+	    $(TILE_PLACED) flow/stx_top/tile_views.tcl -- \
+	    env TILE_VIEW=lef $(TOP_OPENROAD) flow/stx_top/tile_views.tcl
+	@for corner in slow fast typical; do \
+	    $(TOP_STAGE) $(TILE_VIEWS)/stx_tile_$$corner.lib $(TOP_BUILD)/logs/tile_$$corner.log \
+	        $(TILE_PLACED) flow/stx_top/tile_views.tcl flow/common/corners.tcl constraints/stx_tile.sdc -- \
+	        env TILE_VIEW=$$corner $(TOP_OPENROAD) flow/stx_top/tile_views.tcl || exit 1; \
+	done
+
+top-placeholder:
+	@$(TOP_STAGE) $(TOP_BUILD)/placeholder/stx_tile.lef $(TOP_BUILD)/logs/placeholder.log \
+	    rtl/stx_pkg.sv rtl/stx_tile.sv flow/stx_top/tile_placeholder.py -- \
+	    python3 flow/stx_top/tile_placeholder.py $(TOP_BUILD)/placeholder
+
+$(TOP_BUILD)/placeholder/stx_tile.lef $(TOP_BUILD)/placeholder/stx_tile.lib: top-placeholder
+$(TILE_VIEWS)/stx_tile.lef $(TILE_VIEWS)/stx_tile_slow.lib: tile-views
+
+# ---- synthesis
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the
+# command line. DFFHQx4 has no scan twin, and RVT and SLVT stay out of
+# synthesis so that only repair picks SLVT.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath flow/stx_top/config.mk) \
+           NUM_CORES=4 \
+           SDC_FILE=$(abspath constraints/stx_top.common.tcl) \
+           DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL" \
+           WORK_HOME=$(abspath $(TOP_BUILD))/orfs \
+           RESULTS_DIR=$(abspath $(TOP_BUILD))/synth \
+           LOG_DIR=$(abspath $(TOP_BUILD))/logs/synth \
+           REPORTS_DIR=$(abspath $(TOP_BUILD))/reports/synth \
+           OBJECTS_DIR=$(abspath $(TOP_BUILD))/orfs/objects
+
+top-synth: $(TOP_TILE_VIEWS)
+	@$(TOP_STAGE) $(TOP_BUILD)/1_synth.odb $(TOP_BUILD)/logs/1_synth.log \
+	    $(TOP_RTL) designs/stx_top.json flow/stx_top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS) -- \
+	    sh -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth && \
+	           cp $(TOP_BUILD)/synth/1_2_yosys.v $(TOP_BUILD)/synth/1_synth.v && \
+	           cp $(TOP_BUILD)/synth/1_synth.odb $(TOP_BUILD)/1_synth.odb'
+
+# ---- own stages
+top-floorplan: top-synth
+	@$(TOP_STAGE) $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/logs/2_floorplan.log \
+	    $(TOP_BUILD)/1_synth.odb flow/stx_top/floorplan.tcl flow/pin_order.txt \
+	    flow/stx_top/libraries.tcl flow/common/corners.tcl -- \
+	    $(TOP_OPENROAD) flow/stx_top/floorplan.tcl
+
+top-pdn: top-floorplan
+	@$(TOP_STAGE) $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/logs/3_pdn.log \
+	    $(TOP_BUILD)/2_floorplan.odb flow/stx_top/pdn.tcl -- \
+	    $(TOP_OPENROAD) flow/stx_top/pdn.tcl
+
+top-scan: top-pdn
+	@$(TOP_STAGE) $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/logs/4_scan.log \
+	    $(TOP_BUILD)/3_pdn.odb flow/stx_top/scan.tcl flow/common/scan.tcl \
+	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
+	    $(TOP_OPENROAD) flow/stx_top/scan.tcl
+
+top-place: top-scan
+	@$(TOP_STAGE) $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/logs/5_place.log \
+	    $(TOP_BUILD)/4_scan.odb flow/stx_top/place.tcl \
+	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
+	    $(TOP_OPENROAD) flow/stx_top/place.tcl
+
+# ---- checks
+top-pins: top-place
+	python3 scripts/check_pins.py $(TOP_BUILD)/5_place.odb flow/pin_order.txt
