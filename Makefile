@@ -55,6 +55,10 @@ top-early: top-synth
 
 early: tile-early top-early
 
+# The pins are placed at the floorplan, so CI checks their order there.
+check-pins: top-floorplan
+	python3 scripts/check_pins.py $(TOP_BUILD)/2_floorplan.odb flow/pin_order.txt
+
 # ==========================================================================
 # Sign-off
 # ==========================================================================
@@ -73,7 +77,7 @@ signoff: signoff-tile signoff-top
 
 # One make target a step, in this order.
 CI_STEPS = model-test cases-check unit-tests turnaround xprop function \
-           tile-place tile-check vt-tile tile-early top-early
+           tile-place tile-check vt-tile tile-early top-early check-pins
 
 ci-steps:
 	@echo $(CI_STEPS)
