@@ -75,6 +75,7 @@ budget or a rule is missed.
      - Prefix columns back to back on the spine, half hubs between them and
        the tiles (floorplan document).
      - top global route without overflow at macro and channel edges
+       (not yet run; the top is placed only)
    * - DR-7
      - The tile outline was sized without the scan flops and would start
        above 62% utilization.
@@ -126,4 +127,6 @@ budget or a rule is missed.
      - The reset passes two plain flops after its synchronizer, so its
        assertion is synchronous; after such an ERROR the addressed word may
        hold the old or new value (specification 6.2, interface 4.1).
-     - reset timing in every mode at sign-off; bench run ``bridge``
+     - reset synchronizer test in ``tests/cdc`` (assertion on the second
+       edge, release on the fourth); the distributed reset is timed as a
+       register path at placement; bench run ``bridge``
