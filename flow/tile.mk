@@ -76,10 +76,18 @@ tile-route: tile-cts
 	    flow/common/corners.tcl constraints/stx_tile.sdc -- \
 	    $(TILE_OPENROAD5) flow/stx_tile/route.tcl
 
-# ---- final database, GDS and views
-TILE_ROUTED = 7_route.odb
+# ---- ECO on the routed database
+# Slew repair on the extracted wires of the route stage.
+tile-eco: tile-route
+	@$(TILE_STAGE) $(TILE_BUILD)/7_eco.odb $(TILE_BUILD)/logs/7_eco.log \
+	    $(TILE_BUILD)/7_route.odb $(TILE_BUILD)/7_route.spef flow/stx_tile/eco.tcl \
+	    flow/common/corners.tcl constraints/stx_tile.sdc -- \
+	    $(TILE_OPENROAD5) flow/stx_tile/eco.tcl
 
-tile-final: tile-route
+# ---- final database, GDS and views
+TILE_ROUTED = 7_eco.odb
+
+tile-final: tile-eco
 	@$(TILE_STAGE) $(TILE_BUILD)/final/final.gds $(TILE_BUILD)/logs/8_final.log \
 	    $(TILE_BUILD)/$(TILE_ROUTED) flow/stx_tile/finish.tcl -- \
 	    env TILE_ROUTED=$(TILE_ROUTED) $(TILE_OPENROAD5) flow/stx_tile/finish.tcl

@@ -10,27 +10,35 @@ TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen nice openroa
 TOP_SDC      = constraints/stx_top.common.tcl constraints/stx_top.func.sdc constraints/stx_top.shift.sdc
 
 # ---- tile views
-# The placed tile gives the abstract and one Liberty view a corner, each
-# written in a session of its own. Until the tile is placed, stand-ins of
-# the planned outline with the RTL's ports take their place.
-TILE_VIEWS  = build/stx_tile/views
-TILE_PLACED = build/stx_tile/5_place.odb
+# Once the tile is final, flow/tile.mk (included beside this file) writes
+# its views with tile-final-views. Before that, tile-views here writes them
+# from the placed tile, the abstract and one Liberty view a corner, each in
+# a session of its own. Before the tile is placed, stand-ins of the planned
+# outline with the RTL's ports take their place.
+TOP_VIEWS       = build/stx_tile/views
+TOP_TILE_PLACED = build/stx_tile/5_place.odb
+TOP_TILE_FINAL  = build/stx_tile/final/final.odb
 
-ifneq ($(wildcard $(TILE_PLACED)),)
-TOP_TILE_VIEWS = $(TILE_VIEWS)/stx_tile.lef $(TILE_VIEWS)/stx_tile_slow.lib
+ifneq ($(wildcard $(TOP_TILE_FINAL)),)
+TOP_TILE_VIEWS  = $(TOP_VIEWS)/stx_tile.lef $(TOP_VIEWS)/stx_tile_slow.lib
+TOP_TILE_TARGET ?= tile-final-views
+else ifneq ($(wildcard $(TOP_TILE_PLACED)),)
+TOP_TILE_VIEWS  = $(TOP_VIEWS)/stx_tile.lef $(TOP_VIEWS)/stx_tile_slow.lib
+TOP_TILE_TARGET ?= tile-views
 else
-TOP_TILE_VIEWS = $(TOP_BUILD)/placeholder/stx_tile.lef $(TOP_BUILD)/placeholder/stx_tile.lib
+TOP_TILE_VIEWS  = $(TOP_BUILD)/placeholder/stx_tile.lef $(TOP_BUILD)/placeholder/stx_tile.lib
+TOP_TILE_TARGET ?= top-placeholder
 endif
 
 .PHONY: tile-views top-placeholder top-synth top-floorplan top-pdn top-scan top-place top-pins
 
 tile-views:
-	@$(TOP_STAGE) $(TILE_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
-	    $(TILE_PLACED) flow/stx_top/tile_views.tcl -- \
+	@$(TOP_STAGE) $(TOP_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
+	    $(TOP_TILE_PLACED) flow/stx_top/tile_views.tcl -- \
 	    env TILE_VIEW=lef $(TOP_OPENROAD) flow/stx_top/tile_views.tcl
 	@for corner in slow fast typical; do \
-	    $(TOP_STAGE) $(TILE_VIEWS)/stx_tile_$$corner.lib $(TOP_BUILD)/logs/tile_$$corner.log \
-	        $(TILE_PLACED) flow/stx_top/tile_views.tcl flow/common/corners.tcl constraints/stx_tile.sdc -- \
+	    $(TOP_STAGE) $(TOP_VIEWS)/stx_tile_$$corner.lib $(TOP_BUILD)/logs/tile_$$corner.log \
+	        $(TOP_TILE_PLACED) flow/stx_top/tile_views.tcl constraints/stx_tile.sdc -- \
 	        env TILE_VIEW=$$corner $(TOP_OPENROAD) flow/stx_top/tile_views.tcl || exit 1; \
 	done
 
@@ -38,9 +46,6 @@ top-placeholder:
 	@$(TOP_STAGE) $(TOP_BUILD)/placeholder/stx_tile.lef $(TOP_BUILD)/logs/placeholder.log \
 	    rtl/stx_pkg.sv rtl/stx_tile.sv flow/stx_top/tile_placeholder.py -- \
 	    python3 flow/stx_top/tile_placeholder.py $(TOP_BUILD)/placeholder
-
-$(TOP_BUILD)/placeholder/stx_tile.lef $(TOP_BUILD)/placeholder/stx_tile.lib: top-placeholder
-$(TILE_VIEWS)/stx_tile.lef $(TILE_VIEWS)/stx_tile_slow.lib: tile-views
 
 # ---- synthesis
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the
@@ -59,7 +64,7 @@ TOP_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            REPORTS_DIR=$(abspath $(TOP_BUILD))/reports/synth \
            OBJECTS_DIR=$(abspath $(TOP_BUILD))/orfs/objects
 
-top-synth: $(TOP_TILE_VIEWS)
+top-synth: $(TOP_TILE_TARGET)
 	@$(TOP_STAGE) $(TOP_BUILD)/1_synth.odb $(TOP_BUILD)/logs/1_synth.log \
 	    $(TOP_RTL) designs/stx_top.json flow/stx_top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS) -- \
 	    sh -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth && \

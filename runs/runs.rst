@@ -41,6 +41,26 @@ give.
      - --
      - 4,323
      - 28,582
+   * - T2
+     - stx_tile
+     - detailed route, ECO
+     - +16.7 (router's parasitics)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,996
+     - 33,846
+   * - P1
+     - stx_top
+     - detailed placement
+     - +13.0
+     - 0
+     - -36.5 (ideal)
+     - --
+     - --
+     - 83,812 (with macros)
+     - 57,608 (synthesis)
 
 2. Records
 ==========
@@ -48,3 +68,5 @@ give.
 The runs that decided something have a record of their own:
 
 - ``stx_tile_place.rst``: first tile placement (run T1).
+- ``stx_top_place.rst``: first top placement (run P1).
+- ``rows.rst``: first synthesis counts and the choice of ROWS.

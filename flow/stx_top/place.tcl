@@ -51,6 +51,9 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 10
 
+# Timing repair can leave a slew just over the limit on the nets it sized.
+repair_design -slew_margin 10 -cap_margin 10
+
 # ==========================================================================
 # Detailed placement
 # ==========================================================================

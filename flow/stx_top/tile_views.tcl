@@ -36,14 +36,15 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set source [open constraints/stx_tile.sdc]
 set text   [read $source]
 close $source
-set copy [open $views/stx_tile_views.sdc w]
+set sdc  $::env(TOP_BUILD)/tile_views_$view.sdc
+set copy [open $sdc w]
 foreach line [split $text \n] {
     if {![string match "set_driving_cell *" [string trim $line]]} {
         puts $copy $line
     }
 }
 close $copy
-read_sdc $views/stx_tile_views.sdc
+read_sdc $sdc
 
 estimate_parasitics -placement
 write_timing_model -library_name stx_tile_$view -cell_name stx_tile $views/stx_tile_$view.lib
