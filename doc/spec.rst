@@ -469,3 +469,36 @@ Each side resets its toggles and its record of the other side's last toggle
 to 0 on its own reset and while the other domain's reset flag is high. The
 fabric side answers ERROR to an access in flight when the compute reset flag
 rises, and to every access while it is high.
+
+8. Test, floorplan and power
+============================
+
+8.1 Test
+--------
+
+Scan is full at both levels. Every flop except the four asynchronous flops
+of the two reset synchronizers is an SDFH scan flop. Chains stay within one
+clock domain, so no lockup latch is needed. The tile has two chains of
+2,839 flops, and the top stitches 17: 16 on ``comp_clk``, each threading one
+tile chain, and one on ``fab_clk``. Clock gates are ICGx1 cells with SE on
+``scan_en``. ``scan_mode`` bypasses the reset synchronizers and holds every
+SRAM enable low. Shift runs at 200 MHz.
+
+8.2 Floorplan
+-------------
+
+The tile is 107.73 by 71.82 um (1.5:1), sized from its synthesized cell
+area with scan flops at 58% utilization, with every pin on its west edge
+and routing on M1 to M6. The top is 383.62 by 307.02 um (1.25:1) with the
+long edge south, two columns of four tiles with 5.94 um channels, and the
+prefix macros back to back on the spine. The floorplan document derives
+both outlines and counts the routing tracks at every macro and channel
+edge.
+
+8.3 Power
+---------
+
+The tile carries M6 straps every 12.96 um, and the top's M7, M8 and M9
+straps share that pitch. The static drop budget of 2% per rail is split
+into 0.5% for the tile and 1.5% for the top, since the two add. Each SRAM
+macro is taken to draw 1.5 mW.
