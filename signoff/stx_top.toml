@@ -92,15 +92,15 @@ reason = "read data and error held by the compute side with the acknowledge togg
 
 # The queue words cross inside the register file u_sram_queue.u_macro,
 # which takes both clocks. The crossing check does not look inside a macro,
-# so they need no entry: a read is issued only below the synchronized write
-# pointer, and the stixel testbench covers the words themselves.
+# so they need no entry. A word is read only below the synchronized write
+# pointer.
 
 # ---- power -------------------------------------------------------------------
 # Bumps of 16 um on a 38.88 x 50.4 um grid, VDD and VSS in a checkerboard,
 # feed the M9 straps under them (flow/stx_top/power_sources.py).
 [power]
-sources.VDD = [["M9", 17.118, 26.16], ["M9", 94.878, 26.16], ["M9", 172.638, 26.16], ["M9", 250.398, 26.16], ["M9", 328.158, 26.16], ["M9", 55.998, 76.56], ["M9", 133.758, 76.56], ["M9", 211.518, 76.56], ["M9", 289.278, 76.56], ["M9", 367.038, 76.56], ["M9", 17.118, 126.96], ["M9", 94.878, 126.96], ["M9", 172.638, 126.96], ["M9", 250.398, 126.96], ["M9", 328.158, 126.96], ["M9", 55.998, 177.36], ["M9", 133.758, 177.36], ["M9", 211.518, 177.36], ["M9", 289.278, 177.36], ["M9", 367.038, 177.36], ["M9", 17.118, 227.76], ["M9", 94.878, 227.76], ["M9", 172.638, 227.76], ["M9", 250.398, 227.76], ["M9", 328.158, 227.76], ["M9", 55.998, 278.16], ["M9", 133.758, 278.16], ["M9", 211.518, 278.16], ["M9", 289.278, 278.16], ["M9", 367.038, 278.16]]
-sources.VSS = [["M9", 49.518, 26.16], ["M9", 127.278, 26.16], ["M9", 205.038, 26.16], ["M9", 282.798, 26.16], ["M9", 360.558, 26.16], ["M9", 10.638, 76.56], ["M9", 88.398, 76.56], ["M9", 166.158, 76.56], ["M9", 243.918, 76.56], ["M9", 321.678, 76.56], ["M9", 49.518, 126.96], ["M9", 127.278, 126.96], ["M9", 205.038, 126.96], ["M9", 282.798, 126.96], ["M9", 360.558, 126.96], ["M9", 10.638, 177.36], ["M9", 88.398, 177.36], ["M9", 166.158, 177.36], ["M9", 243.918, 177.36], ["M9", 321.678, 177.36], ["M9", 49.518, 227.76], ["M9", 127.278, 227.76], ["M9", 205.038, 227.76], ["M9", 282.798, 227.76], ["M9", 360.558, 227.76], ["M9", 10.638, 278.16], ["M9", 88.398, 278.16], ["M9", 166.158, 278.16], ["M9", 243.918, 278.16], ["M9", 321.678, 278.16]]
+sources.VDD = [["M9", 17.118, 27.51], ["M9", 94.878, 27.51], ["M9", 172.638, 27.51], ["M9", 250.398, 27.51], ["M9", 328.158, 27.51], ["M9", 55.998, 77.91], ["M9", 133.758, 77.91], ["M9", 211.518, 77.91], ["M9", 289.278, 77.91], ["M9", 367.038, 77.91], ["M9", 17.118, 128.31], ["M9", 94.878, 128.31], ["M9", 172.638, 128.31], ["M9", 250.398, 128.31], ["M9", 328.158, 128.31], ["M9", 55.998, 178.71], ["M9", 133.758, 178.71], ["M9", 211.518, 178.71], ["M9", 289.278, 178.71], ["M9", 367.038, 178.71], ["M9", 17.118, 229.11], ["M9", 94.878, 229.11], ["M9", 172.638, 229.11], ["M9", 250.398, 229.11], ["M9", 328.158, 229.11], ["M9", 55.998, 279.51], ["M9", 133.758, 279.51], ["M9", 211.518, 279.51], ["M9", 289.278, 279.51], ["M9", 367.038, 279.51]]
+sources.VSS = [["M9", 49.518, 27.51], ["M9", 62.478, 27.51], ["M9", 127.278, 27.51], ["M9", 140.238, 27.51], ["M9", 205.038, 27.51], ["M9", 217.998, 27.51], ["M9", 282.798, 27.51], ["M9", 295.758, 27.51], ["M9", 360.558, 27.51], ["M9", 373.518, 27.51], ["M9", 10.638, 77.91], ["M9", 23.598, 77.91], ["M9", 88.398, 77.91], ["M9", 101.358, 77.91], ["M9", 166.158, 77.91], ["M9", 179.118, 77.91], ["M9", 243.918, 77.91], ["M9", 256.878, 77.91], ["M9", 321.678, 77.91], ["M9", 334.638, 77.91], ["M9", 49.518, 128.31], ["M9", 62.478, 128.31], ["M9", 127.278, 128.31], ["M9", 140.238, 128.31], ["M9", 205.038, 128.31], ["M9", 217.998, 128.31], ["M9", 282.798, 128.31], ["M9", 295.758, 128.31], ["M9", 360.558, 128.31], ["M9", 373.518, 128.31], ["M9", 10.638, 178.71], ["M9", 23.598, 178.71], ["M9", 88.398, 178.71], ["M9", 101.358, 178.71], ["M9", 166.158, 178.71], ["M9", 179.118, 178.71], ["M9", 243.918, 178.71], ["M9", 256.878, 178.71], ["M9", 321.678, 178.71], ["M9", 334.638, 178.71], ["M9", 49.518, 229.11], ["M9", 62.478, 229.11], ["M9", 127.278, 229.11], ["M9", 140.238, 229.11], ["M9", 205.038, 229.11], ["M9", 217.998, 229.11], ["M9", 282.798, 229.11], ["M9", 295.758, 229.11], ["M9", 360.558, 229.11], ["M9", 373.518, 229.11], ["M9", 10.638, 279.51], ["M9", 23.598, 279.51], ["M9", 88.398, 279.51], ["M9", 101.358, 279.51], ["M9", 166.158, 279.51], ["M9", 179.118, 279.51], ["M9", 243.918, 279.51], ["M9", 256.878, 279.51], ["M9", 321.678, 279.51], ["M9", 334.638, 279.51]]
 
 # ---- macros ----------------------------------------------------------------
 [[macro]]
