@@ -51,6 +51,16 @@ give.
      - 0
      - 4,996
      - 33,846
+   * - S1
+     - stx_tile
+     - full sign-off run on the routed tile
+     - +18.2
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc and lvs pass)
+     - --
+     - 32,806 placed
    * - P1
      - stx_top
      - detailed placement
@@ -70,3 +80,4 @@ The runs that decided something have a record of their own:
 - ``stx_tile_place.rst``: first tile placement (run T1).
 - ``stx_top_place.rst``: first top placement (run P1).
 - ``rows.rst``: first synthesis counts and the choice of ROWS.
+- ``stx_tile_signoff.rst``: first full sign-off run of the tile (run S1).

@@ -30,6 +30,7 @@ figure here is from the full sign-off yet.
 | Frame time, 960 columns at 833 ps | at most 4 ms | 3.69 ms | from the two figures above |
 | Tile compute WNS at SS, `func` | at least 0 at sign-off; within 42 ps placed | +39.7 ps placed, +16.7 ps routed (estimate from the router's parasitics) | T1, T2 |
 | Tile hold at FF | at least 0 | +7.0 ps routed | T2 |
+| Tile full sign-off | SIGNOFF PASS | FAIL on mutants, IR drop (0.85%), slew (33 pins), record; every other check passes, setup +18.2 ps, hold +7.0 ps, DRC and LVS clean | S1 |
 | Top WNS at SS, placed, `func` | within 42 ps of 833 ps | compute +13.0 ps, fabric +315.3 ps, crossings +119.8 ps | P1 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 1.500:1, 58.3% after scan | T1 |
 | Top outline | 1.25:1, long edge south | 383.62 x 307.02 um, 1.249:1, long edge south | P1 |
@@ -37,7 +38,7 @@ figure here is from the full sign-off yet.
 | South-edge pin order | as `flow/pin_order.txt` | 324 pins match | `make check-pins` |
 | SLVT share | at most 25% of cells | tile 0.16%, whole block 0.14% | `make vt-top` |
 | Routing layers | tile M1 to M6, top up to M7 | tile routed on M1 to M6, 0 DRC | T2 |
-| Static IR drop | at most 2% per rail (tile 0.5%, top 1.5%) | not measured yet | |
+| Static IR drop | at most 2% per rail (tile 0.5%, top 1.5%) | tile 0.85% VDD, 0.70% VSS; top not measured | S1 |
 | Cells | tile about 28,000, top about 20,000 | tile 27,713, top 57,608 (synthesis) | `runs/rows.rst` |
 
 ## Layout of the repository
@@ -88,9 +89,8 @@ The items below are open. Those that sign-off would judge are also rows of
   the sixth, a stuck bit on the tile's bypass candidate, is not yet reached.
 - The top has no clock tree, routing or GDS yet. DR-6 (global route without
   overflow at the macro and channel edges) is therefore not yet shown.
-- The tile's full sign-off run, its GDS and its final views are in progress;
-  its routed setup figure comes from the router's parasitics, not from
-  sign-off's extraction.
+- The tile's first full sign-off run (S1) fails on mutants, IR drop and
+  slew, and has no recorded row yet; all four stand in `signoff/pending`.
 - Static IR drop, power, flat timing across both levels and the scan flush
   of the top's final netlist have not been run.
 - The four-state reset simulation (`make xprop`) runs on a copy of the RTL
