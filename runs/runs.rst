@@ -61,6 +61,16 @@ give.
      - 0 (drc and lvs pass)
      - --
      - 32,806 placed
+   * - S2
+     - stx_tile
+     - sign-off of logic, layout, decks and timing after the slew ECO
+     - +18.2
+     - 0
+     - +6.9
+     - 0
+     - 0 (drc and lvs pass)
+     - --
+     - --
    * - P1
      - stx_top
      - detailed placement
@@ -80,4 +90,5 @@ The runs that decided something have a record of their own:
 - ``stx_tile_place.rst``: first tile placement (run T1).
 - ``stx_top_place.rst``: first top placement (run P1).
 - ``rows.rst``: first synthesis counts and the choice of ROWS.
-- ``stx_tile_signoff.rst``: first full sign-off run of the tile (run S1).
+- ``stx_tile_route.rst``: tile clock tree, routing and slew ECO (run T2).
+- ``stx_tile_signoff.rst``: first full sign-off run of the tile (runs S1 and S2).
