@@ -71,6 +71,16 @@ give.
      - 0 (drc and lvs pass)
      - --
      - --
+   * - S3
+     - stx_tile
+     - full sign-off run after the slew ECO: SIGNOFF OPEN
+     - +18.2
+     - 0
+     - +6.9
+     - 0
+     - 0 (drc and lvs pass)
+     - --
+     - --
    * - P1
      - stx_top
      - detailed placement
@@ -92,3 +102,4 @@ The runs that decided something have a record of their own:
 - ``rows.rst``: first synthesis counts and the choice of ROWS.
 - ``stx_tile_route.rst``: tile clock tree, routing and slew ECO (run T2).
 - ``stx_tile_signoff.rst``: first full sign-off run of the tile (runs S1 and S2).
+- ``stx_tile_signoff_eco.rst``: the slew ECO and the full run after it (run S3).

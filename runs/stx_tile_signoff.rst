@@ -54,8 +54,12 @@ The slew misses were on long nets left after routing. The slew ECO stage
 on the routed database (``flow/stx_tile/eco.tcl``) repaired them, and a
 second run (S2) of the logic, layout, deck and timing groups on the
 finished ECO database passed every check but ``ir``, with setup +18.2 ps
-and hold +6.9 ps. The drop peaks at clock leaf buffers
-midway between the tile's M6 straps, so a closer strap pitch or straps on
-M2 to M5 in the tile are the candidates. The mutant survivors are in reset
+and hold +6.9 ps. The drop does not peak locally between straps. It rises from 0.5 mV at
+the east edge to 6 mV at the west, following the workload's power, which
+is two to three times the tile's mean over the western 45 um. The tile's
+grid (M5 straps of 0.12 um at 5.4 um, single-cut stacks to the M2 rails)
+needs more metal there, in ``flow/stx_tile/pdn.tcl``, followed by a new
+placement and route. A final full run after the ECO ended SIGNOFF OPEN with
+only mutants, ir and record open (run S3, ``stx_tile_signoff_eco.rst``). The mutant survivors are in reset
 and clock-gate logic that the top's bench reaches only through the tile's
 ports.

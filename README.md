@@ -30,7 +30,7 @@ figure here is from the full sign-off yet.
 | Frame time, 960 columns at 833 ps | at most 4 ms | 3.69 ms | from the two figures above |
 | Tile compute WNS at SS, `func` | at least 0 at sign-off; within 42 ps placed | +39.7 ps placed, +16.7 ps routed (estimate from the router's parasitics) | T1, T2 |
 | Tile hold at FF | at least 0 | +7.0 ps routed | T2 |
-| Tile full sign-off | SIGNOFF PASS | S1: FAIL on mutants, IR drop (0.85%), slew (33 pins), record; S2 after the slew ECO: every logic, layout, deck and timing check passes but IR drop, setup +18.2 ps, hold +6.9 ps, DRC and LVS clean | S1, S2 |
+| Tile full sign-off | SIGNOFF PASS | S1: FAIL on mutants, IR drop (0.85%), slew (33 pins), record; S3, full run after the slew ECO: SIGNOFF OPEN, 24 checks pass, open on mutants, IR drop and record; setup +18.2 ps, hold +6.9 ps, DRC and LVS clean | S1, S3 |
 | Top WNS at SS, placed, `func` | within 42 ps of 833 ps | compute +13.0 ps, fabric +315.3 ps, crossings +119.8 ps | P1 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 1.500:1, 58.3% after scan | T1 |
 | Top outline | 1.25:1, long edge south | 383.62 x 307.02 um, 1.249:1, long edge south | P1 |
