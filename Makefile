@@ -38,7 +38,7 @@ bench:
 	    --out build/signoff/stx_top.bench
 
 function:
-	signoff run signoff/stx_top.toml --only lock,design,bench,mutants -j 6 \
+	signoff run signoff/stx_top.toml --only lock,design,bench,mutants,coverage -j 6 \
 	    --out build/signoff/stx_top.function
 
 # ==========================================================================

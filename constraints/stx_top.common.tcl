@@ -140,16 +140,26 @@ set_output_delay {*}$fab_outside  -min 0           [get_ports {scan_out[16]}]
 
 set crossing 833
 
-# comp_rst_n is asynchronous. It is bounded by one compute period so that
-# assertion reaches both synchronizer flops, and in test mode every register
-# through the bypass, and has no hold or removal check.
-set_max_delay $crossing -ignore_clock_latency -from [get_ports comp_rst_n]
-# comp_rst_n is asynchronous: no hold or removal check (see above).
+# Reset pins are asynchronous. Each is bounded by one compute period so that
+# assertion reaches both synchronizer flops. In shift mode scan_mode takes
+# them round the synchronizers to every register, and the tester moves them
+# only between shift cycles, so there the bound is one shift period. The
+# flow leaves scan_mode free and takes that bound too, so that repair does
+# not spend itself on the bypass; functional mode checks the synchronizers.
+if {$top_mode eq "func"} {
+    set reset_bound $crossing
+} else {
+    set reset_bound 5000
+}
+
+# comp_rst_n: asynchronous, bounded as above.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports comp_rst_n]
+# comp_rst_n is asynchronous: no hold or removal check.
 set_false_path -hold -from [get_ports comp_rst_n]
 
-# fab_rst_n is asynchronous, bounded and unchecked for hold as comp_rst_n.
-set_max_delay $crossing -ignore_clock_latency -from [get_ports fab_rst_n]
-# fab_rst_n is asynchronous: no hold or removal check (see above).
+# fab_rst_n: asynchronous, bounded as above.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports fab_rst_n]
+# fab_rst_n is asynchronous: no hold or removal check.
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # ==========================================================================

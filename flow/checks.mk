@@ -8,7 +8,8 @@ CHECKS_OPENROAD  = nice openroad -threads 2 -no_init -no_splash -exit
 CHECK_TILE_ODB  ?= build/stx_tile/5_place.odb
 CHECK_TOP_ODB   ?= build/stx_top/5_place.odb
 
-.PHONY: xprop scan-flush-tile scan-flush-top vt-tile vt-top check-inputs-tile check-inputs-top
+.PHONY: xprop scan-flush-tile scan-flush-top vt-tile vt-top check-inputs-tile check-inputs-top \
+        floorplan-top floorplan-tile-routed
 
 check-inputs-tile:
 	@test -f $(CHECK_TILE_ODB) || { echo "checks: FAIL: $(CHECK_TILE_ODB) is missing (make tile-place)"; exit 1; }
@@ -79,3 +80,13 @@ vt-tile: check-inputs-tile
 
 vt-top: check-inputs-top
 	python3 scripts/check_vt.py $(CHECK_TOP_ODB) --levels stx_tile=$(CHECK_TILE_ODB)
+
+# ---- floorplans
+# Each check fails by itself on a missing database.
+CHECK_TILE_ROUTED_ODB ?= build/stx_tile/final/final.odb
+
+floorplan-top:
+	$(CHECKS_OPENROAD) -python scripts/check_top_floorplan.py --odb $(CHECK_TOP_ODB)
+
+floorplan-tile-routed:
+	$(CHECKS_OPENROAD) -python scripts/check_floorplan.py stx_tile --routed $(CHECK_TILE_ROUTED_ODB)

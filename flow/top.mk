@@ -30,7 +30,8 @@ TOP_TILE_VIEWS  = $(TOP_BUILD)/placeholder/stx_tile.lef $(TOP_BUILD)/placeholder
 TOP_TILE_TARGET ?= top-placeholder
 endif
 
-.PHONY: tile-views top-placeholder top-synth top-floorplan top-pdn top-scan top-place top-pins
+.PHONY: tile-views top-placeholder top-synth top-floorplan top-pdn top-scan top-place top-pins \
+        top-cts top-congestion top-route top-final
 
 tile-views:
 	@$(TOP_STAGE) $(TOP_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
@@ -94,6 +95,43 @@ top-place: top-scan
 	    $(TOP_BUILD)/4_scan.odb flow/stx_top/place.tcl \
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
 	    $(TOP_OPENROAD) flow/stx_top/place.tcl
+
+# ---- clock tree and routing
+# These stages run eight threads.
+TOP_OPENROAD8 = env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 8 -no_init -no_splash -exit
+
+top-cts: top-place
+	@$(TOP_STAGE) $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/logs/6_cts.log \
+	    $(TOP_BUILD)/5_place.odb flow/stx_top/cts.tcl \
+	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
+	    $(TOP_OPENROAD8) flow/stx_top/cts.tcl
+
+top-route: top-cts
+	@$(TOP_STAGE) $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/logs/7_route.log \
+	    $(TOP_BUILD)/6_cts.odb flow/stx_top/route.tcl \
+	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
+	    $(TOP_OPENROAD8) flow/stx_top/route.tcl
+
+# ---- congestion
+# Global route of the clock-tree database as the route stage runs it, with
+# the router's table in the log and a map of the usage in each bin.
+top-congestion: top-cts
+	@$(TOP_STAGE) $(TOP_BUILD)/reports/congestion.csv $(TOP_BUILD)/logs/congestion.log \
+	    $(TOP_BUILD)/6_cts.odb flow/stx_top/congestion.tcl -- \
+	    env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 4 \
+	        -no_init -no_splash -gui flow/stx_top/congestion.tcl
+	python3 flow/common/heatmap_png.py $(TOP_BUILD)/reports/congestion.csv \
+	    $(TOP_BUILD)/reports/congestion.png 100
+	@grep -A12 "Final congestion report" $(TOP_BUILD)/logs/congestion.log
+
+# ---- final database and GDS
+TOP_ROUTED = 7_route.odb
+
+top-final: top-route
+	@$(TOP_STAGE) $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/logs/8_final.log \
+	    $(TOP_BUILD)/$(TOP_ROUTED) flow/stx_top/finish.tcl \
+	    $(TOP_VIEWS)/stx_tile.lef build/stx_tile/final/final.gds -- \
+	    env TOP_ROUTED=$(TOP_ROUTED) $(TOP_OPENROAD8) flow/stx_top/finish.tcl
 
 # ---- checks
 top-pins: top-place

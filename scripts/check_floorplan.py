@@ -1,12 +1,14 @@
 # ==========================================================================
 # check_floorplan.py: outline, pins, layers, keep-outs and scan chains
 # ==========================================================================
-"""Run as: openroad -python -exit scripts/check_floorplan.py LEVEL [--odb PLACED] [--start SCAN]
+"""Run as: openroad -python -exit scripts/check_floorplan.py LEVEL [--odb PLACED] [--start SCAN] [--routed ROUTED]
 
 LEVEL names flow/LEVEL/floorplan.cfg and flow/LEVEL/pin_order.txt. The
 utilization target is judged on the scan-stage database (every flop already
 swapped for its scan twin, before placement and repair add buffers and
-upsize cells); everything else on the placed database.
+upsize cells); everything else on the placed database. The utilization of a
+routed database is reported beside it but not judged, since neither the
+settings nor the floorplan document set a bound after routing.
 """
 
 import argparse
@@ -15,26 +17,18 @@ import re
 import sys
 
 import odb
+from check_pins import read_order
 
 
+# A key given on several lines collects the words of all of them.
 def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
             words = line.split("#", 1)[0].split()
             if words:
-                settings[words[0]] = words[1:]
+                settings.setdefault(words[0], []).extend(words[1:])
     return settings
-
-
-def read_pin_order(path):
-    names = []
-    with open(path) as handle:
-        for line in handle:
-            name = line.strip()
-            if name and not name.startswith("#"):
-                names.append(name)
-    return names
 
 
 def load(path):
@@ -50,6 +44,10 @@ def is_physical(master):
     return master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER") or master.getName().startswith(("TAPCELL", "FILLER", "DECAP"))
 
 
+def routed_nets(block):
+    return [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None]
+
+
 def is_flop(master):
     return re.match(r"^(DFF|SDF)", master.getName()) is not None
 
@@ -63,24 +61,45 @@ class Check:
         self.failures = 0
 
     def judge(self, passed, text):
-        print(("pass: " if passed else "FAIL: ") + text)
+        print(("PASS: " if passed else "FAIL: ") + text)
         if not passed:
             self.failures += 1
 
+    def note(self, text):
+        print("note: " + text)
+
+    def run(self, name, steps):
+        try:
+            steps()
+        except Exception as error:
+            self.judge(False, f"the check could not run: {type(error).__name__}: {error}")
+        print(f"{name}: {'FAIL' if self.failures else 'PASS'}")
+        sys.exit(1 if self.failures else 0)
+
 
 # ---- utilization ---------------------------------------------------------
-def check_utilization(check, block, settings):
+def utilization(block):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu / dbu
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                     for inst in block.getInsts() if not is_physical(inst.getMaster())) / dbu / dbu
+    return cell_area / core_area, f"cells {cell_area:.1f} um2, core {core_area:.1f} um2"
+
+
+def check_utilization(check, block, settings):
     target = float(settings["utilization"][0])
     margin = float(settings["utilization_margin"][0])
-    util = cell_area / core_area
-    check.judge(abs(util - target) <= margin,
-                f"utilization after scan {util:.4f} (cells {cell_area:.1f} um2, core {core_area:.1f} um2), "
-                f"target {target} +- {margin}")
+    util, areas = utilization(block)
+    check.judge(abs(util - target) <= margin, f"utilization after scan {util:.4f} ({areas}), target {target} +- {margin}")
+
+
+def report_routed_utilization(check, block, path):
+    wired = len(routed_nets(block))
+    check.judge(wired > 0, f"{path} holds the wires of {wired} signal nets")
+    util, areas = utilization(block)
+    check.note(f"utilization after routing {util:.4f} ({areas}) in {path}, not judged, since neither "
+               f"floorplan.cfg nor the floorplan document sets a bound after routing")
 
 
 # ---- outline -------------------------------------------------------------
@@ -255,25 +274,28 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--odb", help="placed database (default build/LEVEL/5_place.odb)")
     parser.add_argument("--start", help="scan-stage database (default build/LEVEL/4_scan.odb)")
+    parser.add_argument("--routed", help="routed or final database, whose utilization is reported")
     args = parser.parse_args()
 
     check = Check()
-    try:
+
+    def steps():
         settings = read_settings(f"flow/{args.level}/floorplan.cfg")
-        order = read_pin_order(f"flow/{args.level}/pin_order.txt")
+        order = read_order(f"flow/{args.level}/pin_order.txt")
         _, start = load(args.start or f"build/{args.level}/4_scan.odb")
         check_utilization(check, start, settings)
+        if args.routed:
+            _, routed = load(args.routed)
+            report_routed_utilization(check, routed, args.routed)
         db, block = load(args.odb or f"build/{args.level}/5_place.odb")
         check_outline(check, block, settings)
         check_pins(check, block, settings, order)
         check_layers(check, db, block, settings)
         check_keepouts(check, block, settings)
         check_chains(check, block)
-    except Exception as error:
-        check.judge(False, f"the check could not run: {error!r}")
 
-    print(f"check_floorplan {args.level}: {'FAIL' if check.failures else 'PASS'}")
-    sys.exit(1 if check.failures else 0)
+    check.run(f"check_floorplan {args.level}", steps)
 
 
-main()
+if __name__ == "__main__":
+    main()

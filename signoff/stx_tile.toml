@@ -5,10 +5,15 @@
 include = "signoff/stx_tile.limits.toml"
 design  = "designs/stx_tile.json"
 
+# The build folder can be another, for a trial of the flow beside the main
+# one (-D build=build/NAME).
+[vars]
+build = "build/stx_tile"
+
 [files]
-synth = "build/stx_tile/synth/1_2_yosys.v"
-odb   = "build/stx_tile/final/final.odb"
-gds   = "build/stx_tile/final/final.gds"
+synth = "$build/synth/1_2_yosys.v"
+odb   = "$build/final/final.odb"
+gds   = "$build/final/final.gds"
 
 # ---- modes -----------------------------------------------------------------
 [[mode]]
@@ -44,6 +49,14 @@ reason = "flops are swapped for scan flops and stitched into two chains after sy
 [power]
 sources.VDD = [["M6", 13.812, 2.544], ["M6", 26.772, 2.544], ["M6", 39.732, 2.544], ["M6", 52.692, 2.544], ["M6", 65.652, 2.544], ["M6", 78.612, 2.544], ["M6", 91.572, 2.544], ["M6", 104.532, 2.544], ["M6", 13.812, 15.504], ["M6", 26.772, 15.504], ["M6", 39.732, 15.504], ["M6", 52.692, 15.504], ["M6", 65.652, 15.504], ["M6", 78.612, 15.504], ["M6", 91.572, 15.504], ["M6", 104.532, 15.504], ["M6", 13.812, 28.464], ["M6", 26.772, 28.464], ["M6", 39.732, 28.464], ["M6", 52.692, 28.464], ["M6", 65.652, 28.464], ["M6", 78.612, 28.464], ["M6", 91.572, 28.464], ["M6", 104.532, 28.464], ["M6", 13.812, 41.424], ["M6", 26.772, 41.424], ["M6", 39.732, 41.424], ["M6", 52.692, 41.424], ["M6", 65.652, 41.424], ["M6", 78.612, 41.424], ["M6", 91.572, 41.424], ["M6", 104.532, 41.424], ["M6", 13.812, 54.384], ["M6", 26.772, 54.384], ["M6", 39.732, 54.384], ["M6", 52.692, 54.384], ["M6", 65.652, 54.384], ["M6", 78.612, 54.384], ["M6", 91.572, 54.384], ["M6", 104.532, 54.384], ["M6", 13.812, 67.344], ["M6", 26.772, 67.344], ["M6", 39.732, 67.344], ["M6", 52.692, 67.344], ["M6", 65.652, 67.344], ["M6", 78.612, 67.344], ["M6", 91.572, 67.344], ["M6", 104.532, 67.344]]
 sources.VSS = [["M6", 7.332, 2.16], ["M6", 20.292, 2.16], ["M6", 33.252, 2.16], ["M6", 46.212, 2.16], ["M6", 59.172, 2.16], ["M6", 72.132, 2.16], ["M6", 85.092, 2.16], ["M6", 98.052, 2.16], ["M6", 7.332, 15.12], ["M6", 20.292, 15.12], ["M6", 33.252, 15.12], ["M6", 46.212, 15.12], ["M6", 59.172, 15.12], ["M6", 72.132, 15.12], ["M6", 85.092, 15.12], ["M6", 98.052, 15.12], ["M6", 7.332, 28.08], ["M6", 20.292, 28.08], ["M6", 33.252, 28.08], ["M6", 46.212, 28.08], ["M6", 59.172, 28.08], ["M6", 72.132, 28.08], ["M6", 85.092, 28.08], ["M6", 98.052, 28.08], ["M6", 7.332, 41.04], ["M6", 20.292, 41.04], ["M6", 33.252, 41.04], ["M6", 46.212, 41.04], ["M6", 59.172, 41.04], ["M6", 72.132, 41.04], ["M6", 85.092, 41.04], ["M6", 98.052, 41.04], ["M6", 7.332, 54.0], ["M6", 20.292, 54.0], ["M6", 33.252, 54.0], ["M6", 46.212, 54.0], ["M6", 59.172, 54.0], ["M6", 72.132, 54.0], ["M6", 85.092, 54.0], ["M6", 98.052, 54.0], ["M6", 7.332, 66.96], ["M6", 20.292, 66.96], ["M6", 33.252, 66.96], ["M6", 46.212, 66.96], ["M6", 59.172, 66.96], ["M6", 72.132, 66.96], ["M6", 85.092, 66.96], ["M6", 98.052, 66.96]]
+
+# ---- own bench ---------------------------------------------------------------
+# Drives the tile's ports alone and checks every candidate against the data
+# cost and running minimum of the specification, sections 3.2, 3.3 and 7.1.
+[[extra_bench]]
+top      = "stx_tile_tb"
+files    = ["tests/tile/stx_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
 
 # ---- memories of the top's bench -------------------------------------------
 [[macro]]

@@ -105,9 +105,10 @@ set tile_master [$db findMaster stx_tile]
 set tile_width  [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
 
-# The tile's M6 supply straps repeat at a fixed pitch. The tiles stand on
-# multiples of it, so that one M8 grid of that pitch lies over the same
-# strap of every copy, and the channels of at most 12 um follow from it.
+# The top's M8 and M9 mesh repeats every 12.96 um, a multiple of the
+# tile's M6 strap pitch. The tiles stand on multiples of the mesh pitch,
+# so that its VDD straps lie over the same strap of every copy, and the
+# channels of at most 12 um follow from it.
 set strap_ys {}
 foreach mpin [[$tile_master findMTerm VDD] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -118,10 +119,14 @@ foreach mpin [[$tile_master findMTerm VDD] getMPins] {
 }
 set strap_ys    [lsort -real $strap_ys]
 set strap_pitch [expr {[lindex $strap_ys 1] - [lindex $strap_ys 0]}]
+set mesh_pitch  12.96
+if {abs($mesh_pitch / $strap_pitch - round($mesh_pitch / $strap_pitch)) > 1e-6} {
+    error "the mesh pitch $mesh_pitch um is no multiple of the tile strap pitch $strap_pitch um"
+}
 set channel_max 12.0
-set tile_pitch  [snap $tile_height $strap_pitch ceil]
+set tile_pitch  [snap $tile_height $mesh_pitch ceil]
 if {$tile_pitch - $tile_height > $channel_max} {
-    error "no multiple of the tile strap pitch $strap_pitch um leaves a channel of at most $channel_max um"
+    error "no multiple of the mesh pitch $mesh_pitch um leaves a channel of at most $channel_max um"
 }
 set channel     [expr {$tile_pitch - $tile_height}]
 

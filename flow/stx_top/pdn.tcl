@@ -20,10 +20,11 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# ---- tile strap pitch
-# The mesh repeats at the pitch of the tile's M6 straps, and its VDD straps
-# on M8 lie over the tile's VDD straps on M6, which the floorplan put on
-# multiples of that pitch. M7 straps join the two with via stacks.
+# ---- mesh pitch
+# The mesh repeats every 12.96 um, a multiple of the tile's M6 strap pitch,
+# and its VDD straps on M8 lie over the tile's VDD straps on M6, which the
+# floorplan put on multiples of that pitch. M7 straps join the two with
+# via stacks.
 set tile_master [$db findMaster stx_tile]
 set strap_ys {}
 foreach mpin [[$tile_master findMTerm VDD] getMPins] {
@@ -34,7 +35,7 @@ foreach mpin [[$tile_master findMTerm VDD] getMPins] {
     }
 }
 set strap_ys [lsort -real -index 0 $strap_ys]
-set pitch    [expr {[lindex $strap_ys 1 0] - [lindex $strap_ys 0 0]}]
+set pitch    12.96
 set half     [expr {$pitch / 2.0}]
 
 # Strap offsets give the centre line of a grid's first strap, counted from
@@ -47,8 +48,9 @@ lassign [lindex $strap_ys 0] strap_low strap_high
 set strap_low  [expr {fmod($base + $strap_low, $pitch)}]
 set strap_high [expr {$strap_low + [lindex $strap_ys 0 1] - [lindex $strap_ys 0 0]}]
 
-# Strap widths: M5 and M6 as in the tile, M7 at 16 cuts of a via bar, and
-# M8 and M9 at 1.6 um, under the 1.805 um that would need double cuts.
+# Strap widths and pitches: M5 and M6 as in the tile, M7 at 16 cuts of a
+# via bar, and M8 and M9 at 1.6 um, under the 1.805 um that would need
+# double cuts.
 set m8_width 1.6
 set m9_width 1.6
 set m7_width 0.544
@@ -61,8 +63,8 @@ set strap_centre [expr {($strap_low + $strap_high) / 2.0}]
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4    -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $strap_centre
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7    -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $half  -offset $strap_centre
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$half - $m7_width}] \
     -pitch $pitch -offset [expr {$half / 2.0}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$half - $m8_width}] \

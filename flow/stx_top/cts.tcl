@@ -1,0 +1,179 @@
+# ==========================================================================
+# cts.tcl: top clock trees, SRAMs on the register tree, repair
+# ==========================================================================
+
+set_thread_count 8
+set build   $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/5_place.odb
+set corner_vts {LVT RVT SLVT}
+source flow/stx_top/libraries.tcl
+source flow/common/corners.tcl
+read_sdc constraints/stx_top.common.tcl
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */*_ASAP7_75t_R */DFFHQx4* */SDF* */ICG*}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+# ---- stage figures
+set summary [open $reports/6_cts_summary.txt w]
+proc record_stage {stage} {
+    global summary
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    puts $summary [format "%-10s setup WNS %7.1f TNS %10.1f  hold WNS %7.1f TNS %10.1f ps  cells %6d" \
+        $stage \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
+        [llength [[ord::get_db_block] getInsts]]]
+    flush $summary
+}
+
+# ==========================================================================
+# SRAM clock pins
+# ==========================================================================
+
+# The tree builder puts SRAMs and tiles on one macro tree, which clocks an
+# SRAM well before the registers around it. The SRAM clock pins are taken
+# off before the tree is built and hung on its register tree after.
+set sram_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [[$term getMTerm] getName] ni {clk rclk wclk}} {
+            continue
+        }
+        lappend sram_pins [list $term [$net getName]]
+        $term disconnect
+    }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# ==========================================================================
+# Trees
+# ==========================================================================
+
+# Clock wires are estimated on M5, whose resistance the platform's 51
+# ohm/um default overstates by more than twice. The tree builder balances
+# each tile's clock pin by the insertion delay in its Liberty view.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# ---- SRAMs onto the nearest leaf of their clock's register tree
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach entry $sram_pins {
+    lassign $entry term root
+    set sram [$term getInst]
+    lassign [centre $sram] sram_x sram_y
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp "^clkbuf_leaf_\\d+_${root}(_regs)?\$" $name]} {
+            continue
+        }
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf buffer of $root for [$sram getName]"
+    }
+    set leaf [[$best findITerm Y] getNet]
+    $term connect $leaf
+    puts [format "cts: %s/%s on %s, %.1f um away" [$sram getName] [[$term getMTerm] getName] \
+        [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+record_stage tree
+
+# ---- constraints after the tree
+# The port budgets now count from the register nearest the mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/stx_top.common.tcl
+estimate_parasitics -placement
+record_stage budgets
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100
+estimate_parasitics -placement
+record_stage setup
+
+# The delay cells, barred by the platform with the other weak cells, are
+# freed for hold alone: one of them stands in for two or three buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 10 -setup_margin 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+record_stage hold
+write_db $build/6_cts.odb
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+report_checks -scenes slow -path_delay max -group_path_count 5 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_cts_setup.txt
+report_checks -scenes fast -path_delay min -group_path_count 5 \
+    -format full_clock_expanded -digits 1 > $reports/6_cts_hold.txt
+report_clock_skew -digits 1 > $reports/6_cts_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.txt
+
+# ---- clock arrival at macros against the registers
+# Each tile's registers see its pin's arrival plus the insertion delay of
+# its view, which the line gives beside the mean register arrival.
+set fh [open $reports/6_cts_latency.txt w]
+foreach clock {comp_clk fab_clk} {
+    puts $fh [format "%s mean register arrival: slow %.1f ps, fast %.1f ps" $clock \
+        [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne "stx_tile" && $master ni $sram_masters} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getName] ni {clk rclk wclk} || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        puts $fh [format "%-24s %-5s slow %6.1f ps" [$inst getName] [[$term getMTerm] getName] \
+            [get_property $pin arrival_max_rise]]
+    }
+}
+close $fh
+
+# ---- functional mode
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+record_stage func
+close $summary
+report_checks -scenes slow -path_delay max -group_path_count 5 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_cts_setup_func.txt
