@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -477,6 +478,27 @@ def bypass_sensitivity(columns, rng, tries=4):
     return {offset: count / max(picks, 1) for offset, count in changed.items()}, missed
 
 
+def bypass_winners(columns):
+    """(class, tile, column, cost, offsets) of each one-row winner in the bypass
+    rows, with the offsets of 1 and 2 by which raising it changes the words."""
+    winners = []
+    for cls in range(model.CLASSES):
+        for tile in range(model.TILES):
+            for index, v in one_row_winners(columns, cls, tile, BYPASS_ROWS):
+                offsets = raised_changes(columns, index, (v, v, cls), (1, 2))
+                winners.append((cls, tile, index, columns[index][2].cost[v][cls], offsets))
+    return winners
+
+
+def low_bit_gaps(winners, shifts):
+    """(class, tile, bit) with no winner whose cost, moved by its column's shift,
+    has that bit clear and whose raise by the bit's weight changes the words."""
+    covered = {(cls, tile, bit) for cls, tile, index, cost, offsets in winners
+               for bit in (0, 1) if 1 << bit in offsets and not (cost + shifts[index]) >> bit & 1}
+    return [(cls, tile, bit) for cls in range(model.CLASSES) for tile in range(model.TILES)
+            for bit in (0, 1) if (cls, tile, bit) not in covered]
+
+
 def case_ties():
     rng = random.Random(0x5708)
     case = Case([rng.randrange(4) for _ in range(model.ROWS)])
@@ -512,6 +534,26 @@ def case_ties():
                            + ", ".join(f"class {c} tile {k}" for c, k in missed))
     if bypass[2] < 1 / 2:
         raise RuntimeError(f"ties: too few raised bypass winners change the words ({case.report})")
+
+    # Equal priors added to every class move every cost of a column and keep
+    # its words. They are chosen so that in the bypass rows each class on
+    # each tile has a sensitive winner with bit 0, and one with bit 1, clear.
+    winners = bypass_winners(columns)
+    shifts = min(itertools.product(range(4), repeat=len(columns)),
+                 key=lambda shifts: len(low_bit_gaps(winners, shifts)))
+    gaps = low_bit_gaps(winners, shifts)
+    if gaps:
+        raise RuntimeError("ties: no bypass winner with a clear low bit for "
+                           + ", ".join(f"class {c} tile {k} bit {b}" for c, k, b in gaps))
+    for index, shift in enumerate(shifts):
+        cells, settings = case.columns[index]
+        moved = model.Settings(settings.hmax, settings.class_kind,
+                               tuple(prior + shift for prior in settings.start_prior),
+                               settings.trans)
+        if words_of(cells, case.ground, moved, index) != columns[index][3]:
+            raise RuntimeError(f"ties: column {index} changes with its priors moved by {shift}")
+        case.columns[index] = (cells, moved)
+    case.report += "; prior shifts " + " ".join(str(shift) for shift in shifts)
     return case
 
 

@@ -67,6 +67,10 @@
     fab_reset_release();
   endtask
 
+  function automatic int fab_cycles(input realtime from, input realtime to);
+    return int'((to - from) / (2.0 * FAB_HALF_NS));
+  endfunction
+
   // ==========================================================================
   // Register checks
   // ==========================================================================
@@ -241,6 +245,63 @@
   endtask
 
   // ==========================================================================
+  // Frames back to back
+  // ==========================================================================
+
+  // The consecutive case as two frames of two columns with no gap, so that
+  // the second col_sof is registered while the end of the first frame still
+  // waits in the beat buffer. The second frame must hold STATUS.IN_FRAME
+  // until its own last beat.
+  localparam int FRAME_SPLIT = 2;
+  localparam int MIN_POLLS   = 8;
+
+  task automatic run_consecutive();
+    int polls;
+
+    load_case("consecutive");
+    if (case_cols != 2 * FRAME_SPLIT) begin
+      fail_fatal($sformatf("consecutive case has %0d columns, %0d needed", case_cols, 2 * FRAME_SPLIT));
+      return;
+    end
+    for (int i = 0; i < case_words; i++)
+      case_exp[i][48:39] = 10'(int'(case_exp[i][48:39]) % FRAME_SPLIT);
+    case_frame_cols = FRAME_SPLIT;
+    watchdog_ns     = $realtime + 30000.0 + case_cols * 14000.0;
+    bus_random      = 0;
+    feed_delay_max  = 0;
+    program_case(1, 1);
+    sink_mode = SINK_ALWAYS;
+    sb_begin(0, case_words);
+    start_case(0, case_cols, 0, FRAME_SPLIT);
+
+    // STATUS while the second frame is in the feeder
+    while (snd_next <= FRAME_SPLIT * BEATS) @(posedge comp_clk);
+    repeat (2) @(posedge comp_clk);
+    polls = 0;
+    while (snd_next < snd_end) begin
+      bus_acquire();
+      acc_clear();
+      acc_add(REG_STATUS, 1'b0, 3'd2, '0);
+      ahb_run();
+      bus_release();
+      if (snd_next >= snd_end) break;
+      @(posedge fab_clk);
+      polls++;
+      if (acc_status[0] != ACC_OKAY || acc_rdata[0] !== IN_FRAME)
+        fail($sformatf("STATUS in the second frame, %0d beats sent: expected OKAY %08h, seen %s %08h",
+                       snd_next, IN_FRAME, status_text(acc_status[0]), acc_rdata[0]));
+    end
+    note($sformatf("%0d STATUS reads inside the second frame", polls));
+    if (polls < MIN_POLLS)
+      fail($sformatf("%0d STATUS reads inside the second frame, at least %0d expected", polls,
+                     MIN_POLLS));
+
+    wait_stixels("consecutive");
+    check_counters(case_cols, case_words, "consecutive");
+    reg_check(REG_STATUS, 32'd0, "STATUS after the second frame");
+  endtask
+
+  // ==========================================================================
   // Slow stixel sink
   // ==========================================================================
 
@@ -378,8 +439,12 @@
   // Fabric reset in mid-traffic
   // ==========================================================================
 
+  // first to fourth edge of the release, then the flag's two stages
+  localparam int RELEASE_WAIT = 5;
+
   task automatic run_reset_fab();
     logic [31:0] columns;
+    int          span;
 
     load_case("random");
     watchdog_ns = $realtime + 30000.0 + case_cols * 16000.0;
@@ -397,6 +462,7 @@
     acc_add(REG_COLUMNS, 1'b0, 3'd2, '0);
     ahb_run();
     columns = acc_rdata[0];
+    span    = fab_cycles(acc_taken[0], acc_done[0]);
     @(posedge fab_clk);
     #(PIN_NS);
     note($sformatf("fabric reset after %0d words", sb_index));
@@ -417,6 +483,16 @@
     acc_add(REG_COLUMNS, 1'b0, 3'd2, '0);
     ahb_run(1);
     check_okay("accesses from the fabric reset release");
+
+    // The first address phase, taken on the first edge after the pin rose,
+    // waits for the release on the fourth edge and for the two stages of
+    // the compute reset flag, and then takes as long as an ordinary access.
+    if (acc_taken[0] - fab_rise_at > 2.0 * FAB_HALF_NS)
+      fail($sformatf("access at the fabric reset release taken %0.3f ns after the pin rose",
+                     acc_taken[0] - fab_rise_at));
+    else if (fab_cycles(acc_taken[0], acc_done[0]) != RELEASE_WAIT + span)
+      fail($sformatf("access at the fabric reset release took %0d fabric cycles, expected %0d (%0d for an ordinary access)",
+                     fab_cycles(acc_taken[0], acc_done[0]), RELEASE_WAIT + span, span));
     if (acc_rdata[0] !== model_set[0])
       fail($sformatf("HMAX read at the fabric reset release: expected %08h, seen %08h",
                      model_set[0], acc_rdata[0]));
@@ -700,7 +776,8 @@
     bus_busy = 0; bus_random = 0; bus_pipeline = 1;
     model_reset();
     snd_credits = 0; snd_sent = 0; snd_returned = 0; snd_enable = 0;
-    snd_next = 0; snd_end = 0; snd_first = 0; snd_junk = 0; snd_idle_pct = 0; snd_reset_junk = 0;
+    snd_next = 0; snd_end = 0; snd_first = 0; snd_frame = MAX_COLS; snd_junk = 0; snd_idle_pct = 0;
+    snd_reset_junk = 0;
     foreach (snd_col_open[i]) begin
       snd_col_open[i]  = 0;
       snd_col_begun[i] = 0;
@@ -736,7 +813,7 @@
     end
 
   `STX_RUN("random",       run_random())
-  `STX_RUN("consecutive",  run_case("consecutive", 0, SINK_ALWAYS, 0, 0))
+  `STX_RUN("consecutive",  run_consecutive())
   `STX_RUN("flat",         run_case("flat", 15, SINK_RANDOM, 1, 300))
   `STX_RUN("saturate",     run_case("saturate", 5, SINK_RANDOM, 1, 100))
   `STX_RUN("settings",     run_settings())

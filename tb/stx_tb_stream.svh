@@ -13,6 +13,7 @@
   int  snd_next;
   int  snd_end;
   int  snd_first;
+  int  snd_frame;
   int  snd_junk;
   int  snd_idle_pct;
   bit  snd_reset_junk;
@@ -60,7 +61,7 @@
       end else if (snd_next < snd_end
                    && (snd_next % BEATS != 0 || snd_col_open[snd_next / BEATS])) begin
         col_valid <= 1'b1;
-        col_sof   <= (snd_next == snd_first) ^ (snd_next == inj_extra_sof);
+        col_sof   <= ((snd_next - snd_first) % (snd_frame * BEATS) == 0) ^ (snd_next == inj_extra_sof);
         col_eoc   <= (snd_next % BEATS == BEATS - 1) ^ (snd_next == inj_extra_eoc)
                      ^ (snd_next == inj_missing_eoc);
         col_data  <= case_beat[snd_next];
@@ -183,14 +184,17 @@
   end
 
   // Sends columns first .. first+count-1 of the loaded case, col_sof on the
-  // first, once the first column's settings are in place.
-  task automatic start_case(input int first, input int count, input int idle_pct);
+  // first column of each frame, once the first column's settings are in
+  // place.
+  task automatic start_case(input int first, input int count, input int idle_pct,
+                            input int frame = 0);
     foreach (snd_col_open[i]) begin
       snd_col_open[i]  = 0;
       snd_col_begun[i] = 0;
     end
     snd_col_open[first] = 1;
     snd_first    = first * BEATS;
+    snd_frame    = (frame > 0) ? frame : MAX_COLS;
     snd_next     = first * BEATS;
     snd_end      = (first + count) * BEATS;
     snd_idle_pct = idle_pct;
