@@ -6,7 +6,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-steps test model-test cases-check unit-tests turnaround \
-        bench function early top-early signoff signoff-tile signoff-top check-pins \
+        bench function early top-early signoff signoff-tile signoff-top own-checks check-pins \
         views clean
 
 all: test
@@ -63,13 +63,31 @@ check-pins: top-floorplan
 # Sign-off
 # ==========================================================================
 
+# make -k signoff rebuilds both levels to GDS, then runs the sign-off
+# command on each and the project's own checks on the final databases. The
+# top is made by a second make, which then finds the tile's final views.
+FINAL_TILE = build/stx_tile/final
+FINAL_TOP  = build/stx_top/final
+FINAL_CHECKS = CHECK_TILE_ODB=$(FINAL_TILE)/final.odb CHECK_TOP_ODB=$(FINAL_TOP)/final.odb \
+               CHECK_TILE_ROUTED_ODB=$(FINAL_TILE)/final.odb \
+               SCAN_TILE_NETLIST=$(FINAL_TILE)/final.v SCAN_TOP_NETLIST=$(FINAL_TOP)/final.v \
+               XPROP_NETLIST="$(FINAL_TOP)/final.v $(FINAL_TILE)/final.v"
+OWN_CHECKS = xprop scan-flush-tile scan-flush-top vt-tile vt-top \
+             floorplan-tile-routed floorplan-top flat-timing
+
 signoff-tile:
-	signoff run signoff/stx_tile.toml
+	signoff run signoff/stx_tile.toml --out build/signoff/stx_tile
 
 signoff-top:
-	signoff run signoff/stx_top.toml
+	signoff run signoff/stx_top.toml --out build/signoff/stx_top
 
-signoff: signoff-tile signoff-top
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS)
+
+signoff:
+	$(MAKE) tile-final-views
+	$(MAKE) top-final
+	$(MAKE) -k signoff-tile signoff-top own-checks
 
 # ==========================================================================
 # Continuous integration

@@ -2,11 +2,12 @@
 # top.mk: top-level stages to placement, and tile views
 # ==========================================================================
 
-TOP_BUILD ?= build/stx_top
+TOP_BUILD      ?= build/stx_top
+TOP_TILE_BUILD ?= $(TILE_BUILD)
 TOP_RTL   ?= $(filter-out rtl/stx_tile%,$(sort $(wildcard rtl/*.sv)))
 
 TOP_STAGE    = flow/common/stage.sh
-TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 4 -no_init -no_splash -exit
+TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 4 -no_init -no_splash -exit
 TOP_SDC      = constraints/stx_top.common.tcl constraints/stx_top.func.sdc constraints/stx_top.shift.sdc
 
 # ---- tile views
@@ -15,9 +16,9 @@ TOP_SDC      = constraints/stx_top.common.tcl constraints/stx_top.func.sdc const
 # from the placed tile, the abstract and one Liberty view a corner, each in
 # a session of its own. Before the tile is placed, stand-ins of the planned
 # outline with the RTL's ports take their place.
-TOP_VIEWS       = build/stx_tile/views
-TOP_TILE_PLACED = build/stx_tile/5_place.odb
-TOP_TILE_FINAL  = build/stx_tile/final/final.odb
+TOP_VIEWS       = $(TOP_TILE_BUILD)/views
+TOP_TILE_PLACED = $(TOP_TILE_BUILD)/5_place.odb
+TOP_TILE_FINAL  = $(TOP_TILE_BUILD)/final/final.odb
 
 ifneq ($(wildcard $(TOP_TILE_FINAL)),)
 TOP_TILE_VIEWS  = $(TOP_VIEWS)/stx_tile.lef $(TOP_VIEWS)/stx_tile_slow.lib
@@ -57,6 +58,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/stx_top/config.mk) \
            NUM_CORES=4 \
+           TOP_TILE_BUILD=$(TOP_TILE_BUILD) \
            SDC_FILE=$(abspath constraints/stx_top.common.tcl) \
            DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL" \
            WORK_HOME=$(abspath $(TOP_BUILD))/orfs \
@@ -98,7 +100,7 @@ top-place: top-scan
 
 # ---- clock tree and routing
 # These stages run eight threads.
-TOP_OPENROAD8 = env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 8 -no_init -no_splash -exit
+TOP_OPENROAD8 = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 8 -no_init -no_splash -exit
 
 top-cts: top-place
 	@$(TOP_STAGE) $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/logs/6_cts.log \
@@ -130,7 +132,7 @@ TOP_ROUTED = 7_route.odb
 top-final: top-route
 	@$(TOP_STAGE) $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/logs/8_final.log \
 	    $(TOP_BUILD)/$(TOP_ROUTED) flow/stx_top/finish.tcl \
-	    $(TOP_VIEWS)/stx_tile.lef build/stx_tile/final/final.gds -- \
+	    $(TOP_VIEWS)/stx_tile.lef $(TOP_TILE_BUILD)/final/final.gds -- \
 	    env TOP_ROUTED=$(TOP_ROUTED) $(TOP_OPENROAD8) flow/stx_top/finish.tcl
 
 # ---- checks

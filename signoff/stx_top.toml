@@ -6,10 +6,16 @@ include = "signoff/stx_top.limits.toml"
 design  = "designs/stx_top.json"
 patience = 4
 
+# The build folders can be others, for a trial of the flow beside the main
+# one (-D build=build/NAME -D tile=build/NAME).
+[vars]
+build = "build/stx_top"
+tile  = "build/stx_tile"
+
 [files]
-synth = "build/stx_top/synth/1_synth.v"
-odb   = "build/stx_top/final/final.odb"
-gds   = "build/stx_top/final/final.gds"
+synth = "$build/synth/1_synth.v"
+odb   = "$build/final/final.odb"
+gds   = "$build/final/final.gds"
 
 # ---- modes -------------------------------------------------------------------
 [[mode]]
@@ -121,6 +127,6 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "stx_tile"
-lef  = "build/stx_tile/views/stx_tile.lef"
-gds  = "build/stx_tile/final/final.gds"
-lib  = { slow = "build/stx_tile/views/stx_tile_slow.lib", fast = "build/stx_tile/views/stx_tile_fast.lib", typical = "build/stx_tile/views/stx_tile_typical.lib" }
+lef  = "$tile/views/stx_tile.lef"
+gds  = "$tile/final/final.gds"
+lib  = { slow = "$tile/views/stx_tile_slow.lib", fast = "$tile/views/stx_tile_fast.lib", typical = "$tile/views/stx_tile_typical.lib" }

@@ -29,7 +29,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # The tile is a black box here, taken from its abstract and slow view
 # (make tile-views), so its RTL stays out. Before those exist, stand-ins of
 # the planned outline with the RTL's ports take their place.
-TILE_VIEWS = $(PROJECT_ROOT)/build/stx_tile/views
+TOP_TILE_BUILD ?= build/stx_tile
+TILE_VIEWS = $(PROJECT_ROOT)/$(TOP_TILE_BUILD)/views
 ifeq ($(words $(wildcard $(TILE_VIEWS)/stx_tile.lef $(TILE_VIEWS)/stx_tile_slow.lib)),2)
 export ADDITIONAL_LEFS += $(TILE_VIEWS)/stx_tile.lef
 export ADDITIONAL_LIBS += $(TILE_VIEWS)/stx_tile_slow.lib

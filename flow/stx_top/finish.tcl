@@ -8,6 +8,7 @@ set final $build/final
 file mkdir $final
 
 read_db $build/$::env(TOP_ROUTED)
+set tile_build $::env(TOP_TILE_BUILD)
 
 # ---- fill
 # Plain fillers only: the decap cells carry M1 shapes that can break
@@ -38,7 +39,7 @@ set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
               $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
               $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
               $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-              [file normalize build/stx_tile/views/stx_tile.lef]]
+              [file normalize $tile_build/views/stx_tile.lef]]
 foreach sram $srams {
     lappend lefs $platform/lef/$sram.lef
 }
@@ -55,7 +56,7 @@ exec env GDS_ALLOW_EMPTY=fake.* klayout -zz \
         $platform/gds/asap7sc7p5t_28_L_220121a.gds \
         $platform/gds/asap7sc7p5t_28_SL_220121a.gds \
         $platform/gds/asap7sc7p5t_28_R_220121a.gds \
-        [file normalize build/stx_tile/final/final.gds]]] \
+        [file normalize $tile_build/final/final.gds]]] \
     -rd seal_file= \
     -rd out_file=$final/final.gds \
     -rd tech_file=$final/klayout.lyt \

@@ -227,10 +227,10 @@ set south_y       [snap [expr {$prefix_bottom / 2.0}] $y_grid floor]
 set south_offset  38.4
 put [find_instance fakeram7_256x32 u_sram_ground] \
     [expr {$centre - $south_offset - [um [$ground_master getWidth]]}] \
-    [expr {$south_y - [um [$ground_master getHeight]] / 2.0}] MY
+    [snap [expr {$south_y - [um [$ground_master getHeight]] / 2.0}] $y_grid floor] MY
 put [find_instance fakeregfile_64x64 u_sram_queue] \
     [expr {$centre + $south_offset}] \
-    [expr {$south_y - [um [$queue_master getHeight]] / 2.0}] R0
+    [snap [expr {$south_y - [um [$queue_master getHeight]] / 2.0}] $y_grid floor] R0
 
 # ==========================================================================
 # Halos, channels and rows

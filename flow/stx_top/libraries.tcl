@@ -11,7 +11,11 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
     lappend sram_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
 }
 
-set tile_views build/stx_tile/views
+set tile_build build/stx_tile
+if {[info exists ::env(TOP_TILE_BUILD)]} {
+    set tile_build $::env(TOP_TILE_BUILD)
+}
+set tile_views $tile_build/views
 if {[file exists $tile_views/stx_tile_slow.lib] && [file exists $tile_views/stx_tile_fast.lib]} {
     set tile_slow $tile_views/stx_tile_slow.lib
     set tile_fast $tile_views/stx_tile_fast.lib

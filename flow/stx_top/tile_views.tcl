@@ -7,8 +7,8 @@
 # every view gets the slow clock-to-output.
 set_thread_count 4
 set view   $::env(TILE_VIEW)
-set views  build/stx_tile/views
-set placed build/stx_tile/5_place.odb
+set views  $::env(TOP_TILE_BUILD)/views
+set placed $::env(TOP_TILE_BUILD)/5_place.odb
 file mkdir $views
 
 read_db $placed
