@@ -9,6 +9,7 @@ CHECK_TILE_ODB  ?= build/stx_tile/5_place.odb
 CHECK_TOP_ODB   ?= build/stx_top/5_place.odb
 
 .PHONY: xprop scan-flush-tile scan-flush-top vt-tile vt-top check-inputs-tile check-inputs-top \
+        flat-timing flat-timing-dev \
         floorplan-top floorplan-tile-routed
 
 check-inputs-tile:
@@ -90,3 +91,17 @@ floorplan-top:
 
 floorplan-tile-routed:
 	$(CHECKS_OPENROAD) -python scripts/check_floorplan.py stx_tile --routed $(CHECK_TILE_ROUTED_ODB)
+
+# ---- flat timing
+# Both levels in one sta session a corner and mode, each tile copy with the
+# tile's SPEF. The SPEFs are those of the last routed stage of each level.
+FLAT_OUT ?= $(CHECKS_BUILD)/flat_timing
+
+flat-timing:
+	python3 scripts/flat_timing.py --out $(FLAT_OUT) \
+	    --top-netlist $(TOP_BUILD)/final/final.v --top-spef $(TOP_BUILD)/$(TOP_ROUTED:.odb=.spef) \
+	    --tile-netlist $(TILE_BUILD)/final/final.v --tile-spef $(TILE_BUILD)/$(TILE_ROUTED:.odb=.spef) \
+	    --tile-odb $(TILE_BUILD)/$(TILE_ROUTED)
+
+flat-timing-dev:
+	python3 scripts/flat_timing.py --development --out $(FLAT_OUT)_dev
