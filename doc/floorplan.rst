@@ -20,9 +20,10 @@ them again from the tile abstract that it reads, so they follow the tile.
 
 The derivation is as follows.
 
-1. The tile's M6 supply straps repeat every 12.96 um (48 rows). Each tile
-   stands on a multiple of that pitch, so that one M8 grid lies over the
-   same strap of every copy (section 6).
+1. The top's M8 and M9 mesh repeats every 12.96 um (48 rows), twice the
+   pitch of the tile's M6 supply straps. Each tile stands on a multiple of
+   the mesh pitch, so that one M8 grid lies over the same strap of every
+   copy (section 6).
 2. The tile pitch in a column is the smallest multiple of 12.96 um that is
    at least the tile height: 6 x 12.96 = 77.76 um. The channel between two
    tiles is then 77.76 - 71.82 = 5.94 um, within the limit of 12 um.
@@ -170,19 +171,23 @@ track in three along 63.6 um of the pin edge.
 =============
 
 The grid runs from the M1 and M2 rails up to a mesh on M8 and M9, which
-the bumps feed. Every strap pitch above M5 is the tile's M6 strap pitch
-of 12.96 um, and each pitch holds one VDD and one VSS strap half a pitch
-apart.
+the bumps feed. The mesh pitch above M6 is 12.96 um, and each pitch holds
+one VDD and one VSS strap half a pitch apart. M5 and M6 are twice as dense,
+in the tile and in the spine alike, since the drop inside a tile lies
+mostly on the rails between M5 straps and on the M5 and M6 straps between
+feed points (run T3).
+
+The table below gives each layer of the grid.
 
 =====  ==========  ==========  ==========  ============================================
 Layer  Direction   Width (um)  Pitch (um)  Placement
 =====  ==========  ==========  ==========  ============================================
 M1     horizontal  0.018       0.54        rails on the rows
 M2     horizontal  0.018       0.54        over the M1 rails
-M5     vertical    0.120       5.40        spine, and over the SRAMs to their M4 pins
-M6     horizontal  0.288       12.96       spine, on the tile straps' centre lines
+M5     vertical    0.120       2.70        tiles and spine, and over the SRAMs to their M4 pins
+M6     horizontal  0.288       6.48        tiles and spine, the tiles' straps are their supply pins
 M7     vertical    0.544       12.96       whole die, over the tiles to their M6 straps
-M8     horizontal  1.600       12.96       whole die, VDD over the tiles' VDD straps
+M8     horizontal  1.600       12.96       whole die, VDD over every second VDD strap of the tiles
 M9     vertical    1.600       12.96       whole die, supply pins of the top
 =====  ==========  ==========  ==========  ============================================
 

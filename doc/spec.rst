@@ -498,7 +498,7 @@ edge.
 8.3 Power
 ---------
 
-The tile carries M6 straps every 12.96 um, and the top's M7, M8 and M9
-straps share that pitch. The static drop budget of 2% per rail is split
+The tile carries M6 straps every 6.48 um, and the top's M7, M8 and M9
+straps repeat every 12.96 um, twice that pitch. The static drop budget of 2% per rail is split
 into 0.5% for the tile and 1.5% for the top, since the two add. Each SRAM
 macro is taken to draw 1.5 mW.
