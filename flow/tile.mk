@@ -77,10 +77,10 @@ tile-route: tile-cts
 	    $(TILE_OPENROAD5) flow/stx_tile/route.tcl
 
 # ---- ECO on the routed database
-# Slew repair on the extracted wires of the route stage.
+# Slew, setup and hold repair on the extracted wires of the route stage.
 tile-eco: tile-route
 	@$(TILE_STAGE) $(TILE_BUILD)/7_eco.odb $(TILE_BUILD)/logs/7_eco.log \
-	    $(TILE_BUILD)/7_route.odb $(TILE_BUILD)/7_route.spef flow/stx_tile/eco.tcl \
+	    $(TILE_BUILD)/7_route.odb $(TILE_BUILD)/7_route.spef flow/stx_tile/eco.tcl flow/common/eco.tcl \
 	    flow/common/corners.tcl constraints/stx_tile.sdc -- \
 	    $(TILE_OPENROAD5) flow/stx_tile/eco.tcl
 

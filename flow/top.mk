@@ -32,7 +32,7 @@ TOP_TILE_TARGET ?= top-placeholder
 endif
 
 .PHONY: tile-views top-placeholder top-synth top-floorplan top-pdn top-scan top-place top-pins \
-        top-cts top-congestion top-route top-final
+        top-cts top-congestion top-route top-eco top-final
 
 tile-views:
 	@$(TOP_STAGE) $(TOP_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
@@ -126,10 +126,17 @@ top-congestion: top-cts
 	    $(TOP_BUILD)/reports/congestion.png 100
 	@grep -A12 "Final congestion report" $(TOP_BUILD)/logs/congestion.log
 
-# ---- final database and GDS
-TOP_ROUTED = 7_route.odb
+# ---- ECO on the routed database
+top-eco: top-route
+	@$(TOP_STAGE) $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/logs/7_eco.log \
+	    $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/stx_top/eco.tcl flow/common/eco.tcl \
+	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
+	    $(TOP_OPENROAD8) flow/stx_top/eco.tcl
 
-top-final: top-route
+# ---- final database and GDS
+TOP_ROUTED = 7_eco.odb
+
+top-final: top-eco
 	@$(TOP_STAGE) $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/logs/8_final.log \
 	    $(TOP_BUILD)/$(TOP_ROUTED) flow/stx_top/finish.tcl \
 	    $(TOP_VIEWS)/stx_tile.lef $(TOP_TILE_BUILD)/final/final.gds -- \

@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl: slew repair on the routed tile, extracted parasitics
+# eco.tcl: slew, setup and hold repair on the routed tile
 # ==========================================================================
 
 set_thread_count 5
@@ -36,56 +36,16 @@ record_stage routed
 
 # ---- repair
 # The routed wires of a few high-fanout nets give slews over the Liberty
-# limit that the global routes did not show. Only new and resized cells
-# may move, so every other cell is locked while they are legalized.
-set block  [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
+# limit that the global routes did not show, and detours cost setup slack.
+source flow/common/eco.tcl
+set before [eco_snapshot]
 global_route -start_incremental
 repair_design -slew_margin 20
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 1]
-    }
-}
-
-# ---- reroute
-# The wires of every net on a changed cell go, and the router draws them
-# again from the incremental global routes.
-set touched [dict create]
-foreach inst $changed {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [dict size $touched] nets to reroute"
-global_route -end_incremental
-global_connect
-detailed_route -output_drc $reports/7_eco_drc.rpt \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+unset_dont_use HB*xp67_ASAP7_75t_L
+repair_timing -hold -hold_margin 5 -setup_margin 0
+set_dont_use HB*xp67_ASAP7_75t_L
+eco_legalize_and_reroute $before $reports/7_eco_drc.rpt
 check_antennas -report_file $reports/7_eco_antennas.txt
 write_db $build/7_eco.odb
 

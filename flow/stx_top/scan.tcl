@@ -79,12 +79,13 @@ proc scan_thread {path in_port tile tile_pin enable buffer_master inverter_maste
         }
     }
     set master [expr {[llength $path] % 2 ? $inverter_master : $buffer_master}]
-    set cell   [odb::dbInst_create $block [$db findMaster $master] [$tile getName]_${tile_pin}_drive]
+    set base   [regsub -all {\W+} [string trimright [$tile getName]_$tile_pin \]] _]
+    set cell   [odb::dbInst_create $block [$db findMaster $master] ${base}_drive]
     lassign [[lindex $path end] getLocation] x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set tile_net [odb::dbNet_create $block [$tile getName]_${tile_pin}_scan]
+    set tile_net [odb::dbNet_create $block ${base}_scan]
     [$cell findITerm Y] connect $tile_net
     $pin connect $tile_net
 }
