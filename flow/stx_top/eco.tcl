@@ -46,7 +46,11 @@ source flow/common/eco.tcl
 set before [eco_snapshot]
 global_route -start_incremental
 repair_design -slew_margin 20
+# Setup is repaired in the functional mode, since the shift paths run at
+# the shift period; hold is repaired in both.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -setup_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
