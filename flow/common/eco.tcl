@@ -34,8 +34,43 @@ proc eco_legalize_and_reroute {before drc_report} {
         }
     }
 
+    # The router finds no access point on the pins of some untouched cells
+    # beside the changed ones (DRT-1231), so the nets of every cell within
+    # 2 um of a changed cell are rerouted too.
+    set dbu    [$block getDbUnitsPerMicron]
+    set reach  [expr {2 * $dbu}]
+    set bucket [expr {10 * $dbu}]
+    set cells  [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend cells [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
+    }
     set touched [dict create]
     foreach inst $changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set i [expr {$x0 / $bucket - 1}]} {$i <= $x1 / $bucket} {incr i} {
+            for {set j [expr {$y0 / $bucket - 1}]} {$j <= $y1 / $bucket} {incr j} {
+                if {![dict exists $cells [list $i $j]]} {
+                    continue
+                }
+                foreach near [dict get $cells [list $i $j]] {
+                    set other [$near getBBox]
+                    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+                        continue
+                    }
+                    foreach term [$near getITerms] {
+                        set net [$term getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                            dict set touched [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -51,6 +86,18 @@ proc eco_legalize_and_reroute {before drc_report} {
     puts "eco: [dict size $touched] nets to reroute"
     global_route -end_incremental
     global_connect
-    detailed_route -output_drc $drc_report \
-        -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+
+    # Should a pin still lack an access point, every signal wire goes and
+    # the router starts again from the global routes.
+    if {[catch {detailed_route -output_drc $drc_report \
+                    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1} message]} {
+        puts "eco: detailed route stopped ($message), all signal wires are routed again"
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $drc_report \
+            -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+    }
 }
