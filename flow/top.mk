@@ -134,9 +134,12 @@ top-eco: top-route
 	    $(TOP_OPENROAD8) flow/stx_top/eco.tcl
 
 # ---- final database and GDS
-TOP_ROUTED = 7_eco.odb
+# The ECO stage's reroute ended with router violations on the top too
+# (runs/stx_top_route.rst), so the final top is made from the routed
+# database and the ECO stays a stage of its own.
+TOP_ROUTED ?= 7_route.odb
 
-top-final: top-eco
+top-final: top-route
 	@$(TOP_STAGE) $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/logs/8_final.log \
 	    $(TOP_BUILD)/$(TOP_ROUTED) flow/stx_top/finish.tcl \
 	    $(TOP_VIEWS)/stx_tile.lef $(TOP_TILE_BUILD)/final/final.gds -- \

@@ -50,8 +50,59 @@ an M8 VDD strap of the top. Placement and the clock tree are unchanged by
 the grid: the placed and clock-tree figures of this run equal those of run
 T1 and T2 to the last digit.
 
-3. Figures
-==========
+3. Route and ECO
+================
 
-Run T3 is the full tile flow on the denser grid in its own build folder.
-Its figures stand in the run table once the run has reached sign-off.
+Run T3 is the full tile flow on the denser grid in its own build folder
+(``make tile-final-views TILE_BUILD=build/stx_tile_ir``). Placement and
+the clock tree are those of run T2. The straps take tracks from the router,
+so the route is a little slower and the timing a little lower.
+
+The table below compares the route stage of the two grids (flow's own
+mode, where the scan-enable tree is timed at the compute period, and the
+functional mode).
+
+========================  ================  ================
+Figure                    Run T2            Run T3
+========================  ================  ================
+global route, setup       -44.5 ps          -58.3 ps
+routed, setup (flow)      -21.1 ps          -38.9 ps
+routed, setup (func)      +16.7 ps          +3.4 ps
+routed, hold              +7.0 ps           +7.4 ps
+router passes to clean    --                6, 80 minutes
+========================  ================  ================
+
+The ECO stage then fixed the 47 slew misses with five cells, but its
+reroute stopped on ``DRT-1231`` (``base_q[2][83]/SE`` without an access
+point), and the fallback that routes every signal wire again ended after
+64 passes with 705 router violations (250 shorts, 244 end-of-line
+keep-outs, 186 spacing). The final tile of this run is therefore made from
+the route stage's database (``TILE_ROUTED=7_route.odb``), which the flow
+now takes by default.
+
+4. Sign-off
+===========
+
+The full sign-off run on that tile (run S4, ``signoff run
+signoff/stx_tile.toml -D build=build/stx_tile_ir --out
+build/signoff/stx_tile_ir --record``) ends ``SIGNOFF FAIL`` with 24 checks
+passing. The drop is within the tile's share and its row leaves the
+pending list, and the run's figures are the first row of
+``runs/signoff.csv``.
+
+==============  ==================================  ==========================
+Check           Run S3 (old grid)                   Run S4 (denser grid)
+==============  ==================================  ==========================
+ir              VDD 0.85%, 5.96 mV (FAIL)           0.38%, 2.69 mV (PASS)
+electrical      0 pins over (PASS, after the ECO)   32 pins over at SS (FAIL)
+setup, SS       +18.2 ps                            +3.4 ps
+hold, FF        +6.9 ps                             +7.4 ps
+clock skew      31.3 ps                             29.5 ps
+power           11.15 mW                            11.18 mW
+record          no row                              recorded
+mutants         22 of 30                            pass (tile bench added)
+==============  ==================================  ==========================
+
+The slew misses all lie on one net of 111 loads (``net3078``, driven by a
+BUFx10 in SLVT), which only the ECO's repair splits. They stand in
+``signoff/pending`` until the ECO reroute converges.

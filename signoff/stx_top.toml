@@ -29,9 +29,20 @@ sdc  = ["constraints/stx_top.shift.sdc"]
 # ---- scan --------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage  = "layout"
-reason = "flops become scan flops and the chains are stitched after the floorplan; the RTL ties scan_out[16] low and passes the other scan ports straight to the tiles"
+reason = "flops become scan flops and the chains are stitched after the floorplan; the RTL ties scan_out[16] low and passes the other scan ports straight to the tiles, whose scan inputs the top's chains then drive"
+
+# ---- unread inputs -------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["col_data[42]", "col_data[43]", "col_data[44]", "col_data[45]", "col_data[46]", "col_data[47]", "col_data[48]", "col_data[49]", "col_data[50]", "col_data[51]", "col_data[52]", "col_data[53]", "col_data[54]", "col_data[55]", "col_data[56]", "col_data[57]", "col_data[58]", "col_data[59]", "col_data[60]", "col_data[61]", "col_data[62]", "col_data[63]", "col_data[106]", "col_data[107]", "col_data[108]", "col_data[109]", "col_data[110]", "col_data[111]", "col_data[112]", "col_data[113]", "col_data[114]", "col_data[115]", "col_data[116]", "col_data[117]", "col_data[118]", "col_data[119]", "col_data[120]", "col_data[121]", "col_data[122]", "col_data[123]", "col_data[124]", "col_data[125]", "col_data[126]", "col_data[127]"]
+reason = "bits 63 to 42 of each 64-bit cell of the column stream are reserved and ignored (specification 2.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike, so only ahb_htrans[1] decides whether a transfer is taken (interface 4.1)"
 
 # ---- crossings ---------------------------------------------------------------
 # In shift mode scan_mode bypasses the reset synchronizers, so the reset
