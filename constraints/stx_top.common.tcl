@@ -141,16 +141,9 @@ set_output_delay {*}$fab_outside  -min 0           [get_ports {scan_out[16]}]
 set crossing 833
 
 # Reset pins are asynchronous. Each is bounded by one compute period so that
-# assertion reaches both synchronizer flops. In shift mode scan_mode takes
-# them round the synchronizers to every register, and the tester moves them
-# only between shift cycles, so there the bound is one shift period. The
-# flow leaves scan_mode free and takes that bound too, so that repair does
-# not spend itself on the bypass; functional mode checks the synchronizers.
-if {$top_mode eq "func"} {
-    set reset_bound $crossing
-} else {
-    set reset_bound 5000
-}
+# assertion reaches both synchronizer flops, and in test mode, where
+# scan_mode takes them round the synchronizers, every register.
+set reset_bound $crossing
 
 # comp_rst_n: asynchronous, bounded as above.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports comp_rst_n]

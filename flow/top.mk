@@ -32,7 +32,7 @@ TOP_TILE_TARGET ?= top-placeholder
 endif
 
 .PHONY: tile-views top-placeholder top-synth top-floorplan top-pdn top-scan top-place top-pins \
-        top-cts top-congestion top-route top-eco top-final
+        top-cts top-congestion top-route top-eco top-vt top-final
 
 tile-views:
 	@$(TOP_STAGE) $(TOP_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
@@ -133,13 +133,20 @@ top-eco: top-route
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
 	    $(TOP_OPENROAD8) flow/stx_top/eco.tcl
 
-# ---- final database and GDS
+# ---- threshold swaps on the routed database
 # The ECO stage's reroute ended with router violations on the top too
-# (runs/stx_top_route.rst), so the final top is made from the routed
-# database and the ECO stays a stage of its own.
-TOP_ROUTED ?= 7_route.odb
+# (runs/stx_top_route.rst). Threshold swaps move no pin, so they need no
+# new routing, and the final top is made from their database.
+top-vt: top-route
+	@$(TOP_STAGE) $(TOP_BUILD)/7_vt.odb $(TOP_BUILD)/logs/7_vt.log \
+	    $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/stx_top/vt.tcl flow/common/vt_eco.tcl \
+	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
+	    $(TOP_OPENROAD8) flow/stx_top/vt.tcl
 
-top-final: top-route
+# ---- final database and GDS
+TOP_ROUTED ?= 7_vt.odb
+
+top-final: top-vt
 	@$(TOP_STAGE) $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/logs/8_final.log \
 	    $(TOP_BUILD)/$(TOP_ROUTED) flow/stx_top/finish.tcl \
 	    $(TOP_VIEWS)/stx_tile.lef $(TOP_TILE_BUILD)/final/final.gds -- \

@@ -46,12 +46,13 @@ are as follows::
    func       setup WNS   -13.2 TNS      -25.5  hold WNS     8.5 TNS        0.0 ps
 
 The worst path in the flow's own mode was ``comp_rst_n`` through the scan
-bypass of the reset synchronizer (-28.9 ps against 833 ps). In shift mode
-the tester moves the reset pins only between shift cycles, so the
-constraints now bound them by the shift period there and in the flow's
-mode, and by one compute period in the functional mode, where only the two
-synchronizer flops see them. The worst functional path, -13.2 ps, runs
-from ``u_comp_rst.release_late`` to the reset pin of ``u_tile3``.
+bypass of the reset synchronizer (-28.9 ps against 833 ps). For this run
+the reset pins were bounded by the shift period in shift mode and in the
+flow's mode, but the specification's limit on a maximum delay is one
+compute period in every mode (sign-off's ``sdc`` check failed it), so the
+bound is 833 ps again and the bypass is mended in the threshold-swap stage
+below. The worst functional path, -13.2 ps, ran from
+``u_comp_rst.release_late`` to the reset pin of ``u_tile3``.
 
 3. Global route and congestion
 ==============================
@@ -84,12 +85,41 @@ pass to none. On the router's extracted parasitics the routed top read
 (``u_hub.u_issue.row_q[1]`` to ``u_hub.g_half[0].u_half.end_q[50]``,
 fanout 11 into three buffer stages), where the global routes had shown
 -10.2 ps. Hold read -7.8 ps at FF from tile outputs into the hub's wire
-stage. The ECO stage repairs slew, setup and hold on that database with the
-extracted parasitics and reroutes only the nets of changed cells.
+stage, and 33 pins were over the slew limit.
+
+The ECO stage (``make top-eco``) repaired all three on its own estimate
+(setup -40.3 ps, hold +3.9 ps, no slew miss, 263 cells), but its reroute
+stopped on ``DRT-1231`` (an SI pin of the hub without an access point),
+and the fallback that routes every signal wire again ended with 1,291
+router violations after 64 passes (518 end-of-line keep-outs, 190 shorts,
+168 spacing). The tile's ECO ended the same way. Its database is not used.
+
+5. Threshold swaps
+==================
+
+ASAP7 draws each cell alike in its three threshold flavours, so a swap
+needs no new routing. The stage ``make top-vt`` swaps the cells of failing
+setup paths to SLVT (scan_en low, so the reset bypass of test mode counts),
+the drivers of nets over the slew limit to SLVT, and cells on failing hold
+paths to RVT where that costs no setup. Its figures on the router's
+parasitics (``reports/7_vt_summary.txt``, first run) are as follows::
+
+   routed       setup WNS   -52.4 TNS    -530.7  hold WNS slow   -5.0 fast   -7.8 ps  slew over  33
+   setup 2      setup WNS     1.4 TNS       0.0  hold WNS slow   -0.2 fast    0.3 ps  slew over  33
+   slew 0       setup WNS     1.4 TNS       0.0  hold WNS slow   -0.2 fast    0.3 ps  slew over   7
+   hold         setup WNS     1.4 TNS       0.0  hold WNS slow    6.8 fast    0.3 ps  slew over   7
+
+About 270 cells went to SLVT for setup and 29 drivers for slew. The seven
+pins still over the limit need a stronger or split driver, which only a
+rerouting ECO can give. The final top is made from this database.
+
+6. Names
+========
 
 The route stage stopped after writing its database and SPEF, on a Tcl
 error in its report section. The SPEF reader could not match the names of
 the 16 buffers that the scan stage placed ahead of the tiles' scan inputs,
-since they carried the pin's brackets (108 STA-1650 warnings). The scan
-stage now names them without brackets, which takes effect in the next top
-run.
+since they carried bare brackets (108 STA-1650 warnings), and sign-off's
+parasitics, power and IR checks failed on the same names. The scan stage
+now names them without brackets, and the threshold-swap stage renames
+them in databases made before that.

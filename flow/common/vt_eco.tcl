@@ -1,0 +1,102 @@
+# ==========================================================================
+# vt_eco.tcl: threshold swaps on a routed database
+# ==========================================================================
+
+# ASAP7 draws each cell alike in every threshold flavour, so a swap moves
+# no pin and needs no new routing, only a new stream.
+
+proc vt_master {inst flavour} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem current] || $current eq $flavour} {
+        return ""
+    }
+    if {[regexp {^(DFF|SDF|ICG|TAPCELL|FILLER|DECAP)} $name]} {
+        return ""
+    }
+    return [[ord::get_db] findMaster $stem$flavour]
+}
+
+proc vt_swap {inst flavour} {
+    set master [vt_master $inst $flavour]
+    if {$master eq "" || $master eq "NULL"} {
+        return 0
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+    return 1
+}
+
+# Instances along a path, from its endpoint back to its startpoint.
+proc vt_instances_on {path} {
+    set block [ord::get_db_block]
+    set insts {}
+    foreach pin [[$path path] pins] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && $inst ni $insts} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+# Drivers of the nets whose loads see a slew over the limit go to SLVT.
+proc vt_fix_slew {} {
+    set block [ord::get_db_block]
+    set swapped 0
+    tee -variable report -quiet {report_check_types -max_slew -violators}
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            if {$inst ne "NULL"} {
+                incr swapped [vt_swap $inst SL]
+            }
+        }
+    }
+    return $swapped
+}
+
+# Cells on the worst failing setup paths go to SLVT.
+proc vt_fix_setup {scene paths} {
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count $paths \
+                      -endpoint_path_count 1 -slack_max 0] {
+        foreach inst [vt_instances_on $path] {
+            incr swapped [vt_swap $inst SL]
+        }
+    }
+    return $swapped
+}
+
+# On failing hold paths, one cell at a time goes to RVT, from the endpoint
+# back, and is swapped back if that costs setup at the slow corner.
+proc vt_fix_hold {fast slow margin} {
+    set swapped 0
+    foreach path [find_timing_paths -path_delay min -scenes $fast -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set endpoint [get_property $path endpoint]
+        foreach inst [vt_instances_on $path] {
+            if {[get_property $endpoint slack_min] >= 0} {
+                break
+            }
+            set old [[$inst getMaster] getName]
+            if {![vt_swap $inst R]} {
+                continue
+            }
+            if {[sta::time_sta_ui [sta::worst_slack_scene $slow max]] < $margin} {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old] 0]
+                continue
+            }
+            incr swapped
+        }
+    }
+    return $swapped
+}
