@@ -91,6 +91,36 @@ give.
      - --
      - 83,812 (with macros)
      - 57,608 (synthesis)
+   * - T3
+     - stx_tile
+     - detailed route on the denser grid, final from the route stage
+     - +3.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 5,006
+     - 33,870
+   * - S4
+     - stx_tile
+     - full sign-off run of T3: SIGNOFF FAIL on slew alone (32 pins), IR 0.38%, recorded
+     - +3.4
+     - 0
+     - +7.4
+     - 0
+     - 0 (drc and lvs pass)
+     - 4,975
+     - 33,870
+   * - P2
+     - stx_top
+     - clock tree, detailed route, threshold swaps (tiles of run T2)
+     - +1.4 (func), -6.2 (reset bypass, flow mode)
+     - 0 (func)
+     - +0.3
+     - 0
+     - 0
+     - --
+     - 72,361
 
 2. Records
 ==========
@@ -103,3 +133,6 @@ The runs that decided something have a record of their own:
 - ``stx_tile_route.rst``: tile clock tree, routing and slew ECO (run T2).
 - ``stx_tile_signoff.rst``: first full sign-off run of the tile (runs S1 and S2).
 - ``stx_tile_signoff_eco.rst``: the slew ECO and the full run after it (run S3).
+- ``stx_tile_ir.rst``: where the tile's drop lay, the denser grid and its sign-off (runs T3 and S4).
+- ``stx_top_route.rst``: top clock tree, congestion, route, ECO and threshold swaps (run P2).
+- ``stx_top_signoff.rst``: first full sign-off run of the top (run S5).

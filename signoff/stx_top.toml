@@ -28,10 +28,10 @@ sdc  = ["constraints/stx_top.shift.sdc"]
 
 # ---- scan --------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+hold   = { scan_en = 0, "stx_tile/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops become scan flops and the chains are stitched after the floorplan; the RTL ties scan_out[16] low and passes the other scan ports straight to the tiles, whose scan inputs the top's chains then drive"
+reason = "flops become scan flops and the chains are stitched after the floorplan; the RTL ties scan_out[16] low and passes the other scan ports straight to the tiles, whose scan inputs the top's chains then drive, so those are held in the functional comparison"
 
 # ---- unread inputs -------------------------------------------------------------
 [[allow]]
