@@ -75,14 +75,16 @@ budget or a rule is missed.
      - Prefix columns back to back on the spine, half hubs between them and
        the tiles (floorplan document).
      - top global route without overflow at macro and channel edges
-       (not yet run; the top is placed only)
+       (run P2: no overflow on any layer, congestion map in the run
+       record)
    * - DR-7
      - The tile outline was sized without the scan flops and would start
        above 62% utilization.
      - moderate
      - Outline derived from the synthesized area with scan flops
        (floorplan document).
-     - ``scripts/check_floorplan.py`` on the placed tile
+     - ``scripts/check_floorplan.py`` on the placed tile, and its
+       utilization on the routed tile (67.7%, run T3)
    * - R2-1
      - A backtracker that needs prefix reads finds none after row 88, so a
        column of 256 one-row stixels with a slow sink takes about 5,900

@@ -121,6 +121,16 @@ give.
      - 0
      - --
      - 72,361
+   * - S5
+     - stx_top
+     - full sign-off run of P2: SIGNOFF FAIL on slack (shift), slew, IR drop and record
+     - -6.2 (shift), +1.4 (func)
+     - -65 (shift)
+     - 0.0
+     - 0
+     - 0 (drc and lvs pass)
+     - 9,727
+     - --
 
 2. Records
 ==========

@@ -9,37 +9,57 @@ segment height. It is implemented on ASAP7 as one top level, `stx_top`, with
 ten SRAM macros and eight instances of one hardened segment-cost tile,
 `stx_tile`, at a 1.2 GHz compute clock and a 600 MHz fabric clock.
 
-![placed top level](runs/images/stx_top_place.png)
+![routed top level](runs/images/stx_top_route.png)
 
-**Status: not signed off.** Both levels are placed at full size on their
-designed floorplans and meet their compute clock at placement. The tile is
-routed; the top's clock tree and routing, the GDS of both levels and the full
-sign-off are open (see Open items). Each figure names the run that gave it.
+**Status: not signed off.** Both levels have been taken to GDS and through
+the full sign-off run (tile S4: SIGNOFF FAIL on slew alone; top S5:
+SIGNOFF FAIL on slack, slew, IR drop and record). The open items are listed at the end, and each is
+also a row of `signoff/pending`. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with what was
-measured. Each figure names the run that gave it (runs are listed in
-`runs/runs.rst`). Timing at placement uses estimated wire parasitics; no
-figure here is from the full sign-off yet.
+measured. Each figure names the run that gave it; runs are listed in
+`runs/runs.rst`. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per column, sustained | at most 5,000 | 4,615 | bench run `workload` (`make function`) |
 | Recursion turnaround | at most 12 cycles | 10 | `tests/turnaround` |
 | Frame time, 960 columns at 833 ps | at most 4 ms | 3.69 ms | from the two figures above |
-| Tile compute WNS at SS, `func` | at least 0 at sign-off; within 42 ps placed | +39.7 ps placed, +16.7 ps routed (estimate from the router's parasitics) | T1, T2 |
-| Tile hold at FF | at least 0 | +7.0 ps routed | T2 |
-| Tile full sign-off | SIGNOFF PASS | S1: FAIL on mutants, IR drop (0.85%), slew (33 pins), record; S3, full run after the slew ECO: SIGNOFF OPEN, 24 checks pass, open on mutants, IR drop and record; setup +18.2 ps, hold +6.9 ps, DRC and LVS clean | S1, S3 |
-| Top WNS at SS, placed, `func` | within 42 ps of 833 ps | compute +13.0 ps, fabric +315.3 ps, crossings +119.8 ps | P1 |
-| Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 1.500:1, 58.3% after scan | T1 |
-| Top outline | 1.25:1, long edge south | 383.62 x 307.02 um, 1.249:1, long edge south | P1 |
-| Channels between tiles | at most 12 um, no cells | 5.94 um under placement blockages | P1 |
+| Tile setup at SS, hold at FF | at least 0 | +3.4 ps, +7.4 ps (sign-off, extracted) | S4 |
+| Tile full sign-off | SIGNOFF PASS | SIGNOFF FAIL on slew alone (32 pins on one net, worst 328 ps against 320 ps); 24 checks pass, DRC and LVS clean | S4 |
+| Tile static IR drop | at most 0.5% (tile's share of 2%) | 0.38% (2.69 mV) at 11.18 mW | S4 |
+| Top setup at SS, `func` | at least 0 | +1.4 ps after threshold swaps (router's parasitics); the reset bypass of test mode -6.2 ps | P2 |
+| Top hold at FF | at least 0 | +0.3 ps (router's parasitics) | P2 |
+| Top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, among them equiv, rtl, crossings, gatesim, mutants, routing, DRC, LVS and power (182.5 mW, estimate); fails on slack (-6.2 ps in shift mode, reset bypass), electrical (7 slew pins), IR drop (6.45% against 1.5%) and record (no row); levels open | S5 |
+| Top global route | no overflow at macro and channel edges | no overflow on any layer; map `runs/images/stx_top_congestion.png` | P2 |
+| Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 1.500:1, 58.3% after scan, 67.7% routed | T1, T3 (`make floorplan-tile-routed`) |
+| Top outline | 1.25:1, long edge south | 383.62 x 307.02 um, 1.249:1, long edge south | P1, `make floorplan-top` |
+| Channels | at most 12 um | 1.92 to 6.00 um between facing macros, 5.94 um between tiles | `make floorplan-top` on P1 |
 | South-edge pin order | as `flow/pin_order.txt` | 324 pins match | `make check-pins` |
-| SLVT share | at most 25% of cells | tile 0.16%, whole block 0.14% | `make vt-top` |
-| Routing layers | tile M1 to M6, top up to M7 | tile routed on M1 to M6, 0 DRC | T2 |
-| Static IR drop | at most 2% per rail (tile 0.5%, top 1.5%) | tile 0.85% VDD, 0.70% VSS; top not measured | S1 |
+| SLVT share | at most 25% of cells | tile 0.16%, whole block 0.14% before the swaps | `make vt-top` on P1 |
+| Mutants | 26 of 30 and 14 of 20 (control) | top 26 and 17, tile 29 and 20 | `make function`, S4 |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.9% branches (top bench); tile 100% and 100% | `make function`, S4 |
 | Cells | tile about 28,000, top about 20,000 | tile 27,713, top 57,608 (synthesis) | `runs/rows.rst` |
+
+## RTL freeze
+
+The RTL is frozen as of this release of the repository. After freeze an
+RTL change needs a reason from a report, a review or a failing test. The
+outlines that the specification's utilization and aspect ratios give are
+listed below.
+
+| Level | Die width x height | Area | Ratio | Utilization |
+|---|---|---|---|---|
+| `stx_tile` | 107.73 x 71.82 um | 7,737 um2 | 1.500:1 | 58.3% of the core after scan (run T1) |
+| `stx_top` | 383.616 x 307.020 um, long edge south | 117,778 um2 | 1.249:1 | 72% of the free core after placement (run P1) |
+
+The runs since the first placement called for no RTL change: the misses
+they found were in the flow (clock tree, ECO, grid) and the constraints
+(the reset bound in shift mode), and the mutant survivors were answered
+with better tests.
 
 ## Layout of the repository
 
@@ -48,21 +68,21 @@ figure here is from the full sign-off yet.
 | `rtl/` | SystemVerilog RTL, one module per file; `stx_pkg.sv` holds sizes and formats |
 | `model/` | Python reference model, its unit tests and the case generator |
 | `tb/` | top-level testbench and the behavioural models of the four macro types |
-| `tests/` | unit benches, the turnaround test, generated cases (`tests/cases/`) |
+| `tests/` | unit benches, the tile's own sign-off bench, the turnaround test, four-state and scan benches, generated cases (`tests/cases/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | floorplan, pin-order, threshold-share and scan checks |
+| `scripts/` | floorplan, pin-order, threshold-share, scan and flat timing checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `doc/` | specification, interface, floorplan, design review |
+| `doc/` | specification, interface, floorplan, design review, integration |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
 The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3.11 and the
-ASAP7 platform of OpenROAD-flow-scripts. Sign-off is the `signoff` command
-(version 1.6d), which is required: only its SIGNOFF PASS counts as signed
-off.
+`read_slang`, Verilator 5, Icarus Verilog, OpenSTA (`sta`), KLayout, Python
+3.11 and the ASAP7 platform of OpenROAD-flow-scripts. Sign-off is the
+`signoff` command (version 1.6d), which is required: only its SIGNOFF PASS
+counts as signed off.
 
 ## Test command
 
@@ -71,41 +91,88 @@ make ci
 ```
 
 This is what continuous integration runs (`.ci/run`). It runs the model's
-unit tests, the unit benches, the turnaround test, `signoff run --only
-lock,design,bench,mutants` on the top, the tile flow through placement with
-its floorplan check, `signoff run --early` on both levels, and the pin-order
-check. It prints `N passed, N failed` and fails when a step fails.
+unit tests, the unit benches, the turnaround test, the four-state reset
+simulation on the RTL, `signoff run --only
+lock,design,bench,mutants,coverage` on the top, the tile flow through
+placement with its floorplan check and threshold share, `signoff run
+--early` on both levels, and the pin-order check. It prints `N passed, N
+failed` and fails when a step fails.
 
-Other targets: `make test` (model and unit tests only), `make tile-place`,
-`make top-place`, `make signoff` (both levels, full sign-off).
+## Flow and sign-off
+
+`make -k signoff` rebuilds both levels from a clean checkout to GDS and
+runs the sign-off command on each level and the project's own checks on
+the final databases. It takes hours. Its stages can also be made one at a
+time.
+
+| Target | Stage |
+|---|---|
+| `make tile-final-views` | tile from RTL to GDS (synthesis, floorplan, grid, scan, placement, clock tree, route, ECO, fill, stream) and its LEF and one Liberty view a corner |
+| `make top-final` | top from RTL to GDS on the tile's views (the same stages, with `top-cts`, `top-route`, `top-eco`) |
+| `make top-congestion` | the top's global route on the clock-tree database, the router's table and a congestion map |
+| `make signoff-tile`, `make signoff-top` | the full sign-off run of one level |
+| `make own-checks` | the project's own checks below, on the final databases |
+
+Trial builds go beside the main ones: `make tile-final-views
+TILE_BUILD=build/NAME` and `signoff run signoff/stx_tile.toml -D
+build=build/NAME`.
+
+The project's own checks cover what the sign-off command does not judge.
+Each was seen to fail once on a bad input, as the table notes.
+
+| Target | Check | Seen to fail on |
+|---|---|---|
+| `make flat-timing` | both levels in one `sta` session a corner and mode, each tile copy with the tile's SPEF; fails on negative slack, a missing input, unannotated nets or unconstrained endpoints | a missing SPEF, a stale tile SPEF, a period cut by 10% |
+| `make xprop` | four-state reset simulation in Icarus: no control output unknown after reset (RTL, or netlists with `XPROP_NETLIST`) | the top's placed netlist before the AHB hold history was made resettable |
+| `make scan-flush-tile`, `scan-flush-top` | a pattern shifted through every chain of the netlist | a tile netlist with one flop turned to the falling edge |
+| `make vt-tile`, `vt-top` | SLVT share at most 25% of cells, each level and the whole block | the tile netlist with every LVT cell renamed to SLVT (100%) |
+| `make tile-check`, `floorplan-tile-routed` | tile outline 1.5:1 at 58% after scan, pins, layers, keep-outs, chains; utilization of the routed tile | a shrunk core, a placed database given as routed |
+| `make floorplan-top` | top aspect 1.25:1 long edge south, macros placed and oriented, channels at most 12 um, signal layers M2 to M7, south-edge pin order | a widened channel, a turned tile, a tall die, a moved pin, a wire on M8 |
+| `make check-pins` | the south-edge pin order of `flow/pin_order.txt` | two clock pins swapped |
+
+The SDC sets no `set_max_transition -clock_path`, so no clock-slew script
+of the project's own is needed; clock slew is judged by the sign-off
+command's electrical check.
 
 ## Open items
 
-The items below are open. Those that sign-off would judge are also rows of
+The items below are open. Those that sign-off judges are also rows of
 `signoff/pending`.
 
-- Mutants: 24 of 30 caught against a bar of 26 (`signoff/pending`). Five
-  survivors change nothing visible at the ports in a zero-delay simulation;
-  the sixth, a stuck bit on the tile's bypass candidate, is not yet reached.
-- The top has no clock tree, routing or GDS yet. DR-6 (global route without
-  overflow at the macro and channel edges) is therefore not yet shown.
-- The tile fails sign-off on mutants (22 of 30) and IR drop (0.85% against
-  its 0.5% share), and has no recorded row yet; the slew misses of run S1
-  were cleared by the ECO stage (run S2). All three stand in
-  `signoff/pending`.
-- Static IR drop, power, flat timing across both levels and the scan flush
-  of the top's final netlist have not been run.
-- The four-state reset simulation (`make xprop`) runs on a copy of the RTL
-  rewritten by `tests/xprop/icarus_rtl.py`, because Icarus Verilog 13 cannot
-  elaborate some constructs that Verilator and Yosys accept (unpacked-array
-  functions and localparams, struct patterns). On the top's placed netlist
-  it failed before the AHB hold history was made resettable, and has not
-  been rerun on a netlist since.
-- In shift mode the reset pins reach the registers through the scan bypass
-  and are held to the same 833 ps bound as in the functional mode; the
-  flow's own mode, which leaves `scan_mode` free, reads -36.6 ps on that
-  path at placement.
+- The top of run P2 and its sign-off run S5 use the tile of run T2, on the
+  grid before M5 and M6 were made denser. The committed flow builds the
+  tile of run T3, which passes IR drop (S4), and the top has not yet been
+  rebuilt on it. The top's `levels` check needs a passing tile run on the
+  same stream, which neither tile run gives yet.
+- Top IR drop: 6.45% against 1.5% (S5), about 3.5% across the whole die
+  from the M8 and M9 mesh between the bump feed points, and up to 45 mV at
+  the queue register file. The mesh and the feed points need another pass.
+- The ECO stage that reroutes (`make tile-eco`, `make top-eco`) stops on
+  DRT-1231 and its full-reroute fallback does not converge (705 router
+  violations on the tile, 1,291 on the top), so both finals are made
+  without it. Left open by that: 32 slew pins on one net of 111 loads in
+  the tile (S4), 7 slew pins in the top (S5), and -6.2 ps setup in shift
+  mode on the reset bypass of the top (S5).
+- The four-state reset simulation passes on the RTL but fails on the final
+  netlists (`make xprop` with `XPROP_NETLIST`): `stx_valid` is unknown from
+  4.26 us, once columns are being processed, in 20 samples. The cause is
+  not yet found; unwritten SRAM words read through gates, which propagate
+  an unknown that the RTL's conditions hide, are the first suspect.
+- Flat timing across both levels (`make flat-timing`, on P2 with the
+  tiles of T2) fails where the tile's Liberty view hides it: setup -23.6 ps
+  at SS from the hub's end-prefix registers into the tiles, hold -0.9 ps at
+  FF inside a tile (+6.9 ps alone), and -22.0 ps in shift mode on the reset
+  bypass into the tiles. The top-only paths equal sign-off's figures.
+- The four-state simulation runs on a copy of the RTL rewritten by
+  `tests/xprop/icarus_rtl.py`, because Icarus Verilog 13 cannot elaborate
+  some constructs that Verilator and Yosys accept.
+- The tile's mutant and coverage figures come with its own bench, an extra
+  bench that does not count at a release; the design's own bench alone
+  reaches 73% of the tile's mutants.
+- `runs/signoff.csv` holds the tile's row (S4) only; the top is recorded
+  once it is built on the current tile.
 - The top's own logic is 57,608 cells against a planned 20,000 (see
   `runs/rows.rst`).
 - Columns that follow column FRAME_COLS - 1 without a new `col_sof` leave
   the ground table unprotected from writes (interface section 2.2).
+
