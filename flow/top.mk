@@ -96,11 +96,13 @@ top-place: top-scan
 	@$(TOP_STAGE) $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/logs/5_place.log \
 	    $(TOP_BUILD)/4_scan.odb flow/stx_top/place.tcl \
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
-	    $(TOP_OPENROAD) flow/stx_top/place.tcl
+	    $(TOP_OPENROAD8) flow/stx_top/place.tcl
 
 # ---- clock tree and routing
-# These stages run eight threads.
-TOP_OPENROAD8 = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 8 -no_init -no_splash -exit
+# Placement, the clock tree and the ECO stages run eight threads, the
+# detailed router twelve. Each count is fixed, so that a run repeats.
+TOP_OPENROAD8  = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 8 -no_init -no_splash -exit
+TOP_OPENROAD12 = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 12 -no_init -no_splash -exit
 
 top-cts: top-place
 	@$(TOP_STAGE) $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/logs/6_cts.log \
@@ -112,7 +114,7 @@ top-route: top-cts
 	@$(TOP_STAGE) $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/logs/7_route.log \
 	    $(TOP_BUILD)/6_cts.odb flow/stx_top/route.tcl \
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
-	    $(TOP_OPENROAD8) flow/stx_top/route.tcl
+	    $(TOP_OPENROAD12) flow/stx_top/route.tcl
 
 # ---- congestion
 # Global route of the clock-tree database as the route stage runs it, with

@@ -87,17 +87,53 @@ proc eco_legalize_and_reroute {before drc_report} {
     global_route -end_incremental
     global_connect
 
-    # Should a pin still lack an access point, every signal wire goes and
-    # the router starts again from the global routes.
-    if {[catch {detailed_route -output_drc $drc_report \
-                    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1} message]} {
-        puts "eco: detailed route stopped ($message), all signal wires are routed again"
-        foreach net [$block getNets] {
-            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+    # Should a pin still lack an access point (DRT-1231), the router stops.
+    # The wires of that pin's net go too, and the router runs again, up to
+    # eight times; only then does every signal wire go.
+    set log [file rootname $drc_report].log
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        set failed [catch {tee -file $log {detailed_route -output_drc $drc_report \
+                    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1}} message]
+        if {!$failed} {
+            return
+        }
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        puts "eco: detailed route stopped ($message) on [expr {[llength $pins] / 2}] pins, attempt $attempt"
+        set cleared 0
+        foreach {line pin} $pins {
+            set pin  [string map {\\ {}} $pin]
+            set cut  [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set term [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            if {$term eq "NULL"} {
+                continue
+            }
+            # Every net on the cell of that pin goes.
+            foreach other [$inst getITerms] {
+                set net [$other getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    puts "eco: rerouting [$net getName] at $pin"
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
             }
         }
-        detailed_route -output_drc $drc_report \
-            -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+        if {$cleared == 0} {
+            break
+        }
     }
+    puts "eco: detailed route did not finish, all signal wires are routed again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $drc_report \
+        -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 }

@@ -50,7 +50,9 @@ set strap_high [expr {$strap_low + [lindex $strap_ys 0 1] - [lindex $strap_ys 0 
 
 # Strap widths and pitches: M5 and M6 as in the tile, M7 at 16 cuts of a
 # via bar, and M8 and M9 at 1.6 um, under the 1.805 um that would need
-# double cuts.
+# double cuts. M8 and M9 repeat every 6.48 um, twice as often as M7: a
+# pitch of 12.96 um left 22 to 26 mV of drop on the mesh alone (run S5),
+# and these two layers carry nothing else.
 set m8_width 1.6
 set m9_width 1.6
 set m7_width 0.544
@@ -67,10 +69,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7    -o
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $half  -offset $strap_centre
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$half - $m7_width}] \
     -pitch $pitch -offset [expr {$half / 2.0}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$half - $m8_width}] \
-    -pitch $pitch -offset $strap_centre -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$half - $m9_width}] \
-    -pitch $pitch -offset [expr {$half / 2.0}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$half / 2.0 - $m8_width}] \
+    -pitch $half -offset $strap_centre -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$half / 2.0 - $m9_width}] \
+    -pitch $half -offset [expr {$half / 4.0}] -extend_to_boundary
 
 # Cut pitches keep the via arrays above M6 to the deck's spacing: 45 nm
 # between V6 cuts (the LEF says 34) and 57 nm between V8 cuts, plus room
@@ -92,9 +94,18 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: the core's M5 straps cross the M4 supply pins.
 define_pdn_grid -name srams -macro \
-    -cells {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} \
+    -cells {fakeram7_64x256 fakeram_256x128 fakeram7_256x32} \
     -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The queue's register file is 8.36 um wide, so the core's M5 straps cross
+# its M4 supply pins only once, and its 5 mW dropped 20 mV more than any
+# SRAM (run S5). Its own M5 straps, 0.216 um wide every 1.08 um, cross
+# each pin eight times and join the core's M6 straps above it.
+define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid regfile -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
 

@@ -2,7 +2,7 @@
 # place.tcl: top global placement, repair and detailed placement
 # ==========================================================================
 
-set_thread_count 4
+set_thread_count 8
 set build   $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports

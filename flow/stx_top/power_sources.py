@@ -7,8 +7,11 @@
     openroad -python -exit flow/stx_top/power_sources.py build/stx_top/3_pdn.odb
 
 Bumps of 16 um stand on a grid of 38.88 by 50.4 um, VDD and VSS in a
-checkerboard. Each bump feeds every M9 strap of its net that it covers,
-at the bump's centre line.
+checkerboard. Each bump's pad joins every M9 strap of its net that lies
+wholly under it, along the whole 16 um that it covers: one feed point
+each strap width (1.6 um) along the strap, so that the points' squares
+tile the strap under the pad. A single point at the pad's centre line
+(run S5) put a bump's whole current into one square of one strap.
 """
 
 import sys
@@ -51,8 +54,13 @@ def main(path):
             y = y_start + row * PITCH_Y
             for low, high in lines[net]:
                 centre = (low + high) / 2 / dbu
-                if abs(centre - x) <= BUMP / 2:
-                    points[net].append((round(centre, 3), round(y, 3)))
+                width = (high - low) / dbu
+                if abs(centre - x) > (BUMP - width) / 2:
+                    continue
+                steps = int(BUMP / width + 1e-6)
+                first = y - (steps - 1) * width / 2
+                for step in range(steps):
+                    points[net].append((round(centre, 3), round(first + step * width, 3)))
     for net, found in points.items():
         if not found:
             raise SystemExit(f"power_sources: no M9 strap of {net} under a bump")

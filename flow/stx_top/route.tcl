@@ -2,7 +2,7 @@
 # route.tcl: top global and detailed routing, extracted figures
 # ==========================================================================
 
-set_thread_count 8
+set_thread_count 12
 set build   $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -50,8 +50,11 @@ record_stage global
 # Repair on the global routes
 # ==========================================================================
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# Margins: the detailed routes of run P2 raised slews past the limit on 33
+# pins that had passed here at a margin of 10%, and its reset bypass
+# missed by 6.2 ps in shift mode once routed, hence 20% and 10 ps.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 8 -setup_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
