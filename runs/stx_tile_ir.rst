@@ -106,3 +106,41 @@ mutants         22 of 30                            pass (tile bench added)
 The slew misses all lie on one net of 111 loads (``net3078``, driven by a
 BUFx10 in SLVT), which only the ECO's repair splits. They stand in
 ``signoff/pending`` until the ECO reroute converges.
+
+5. ECO reroute retried (run T4)
+===============================
+
+The ECO stage was run again on the route stage's database of run T3
+(``make tile-eco TILE_BUILD=build/stx_tile_ir``, 5 threads), with the
+retry that ``flow/common/eco.tcl`` now makes. When the router stops on
+``DRT-1231``, the stage reads the pin from the router's log, removes the
+wires of every net on the cells within 2 um of that pin's cell (the reach
+grows by 2 um on each attempt), and runs the router again.
+
+The repair was the same as in run T3 (five cells, 877 nets rerouted). The
+router stopped once, on the same pin::
+
+   [ERROR DRT-1231] Pin base_q\[2\]\[83\]$_DFF_P_/SE does not have access point
+   eco: detailed route stopped (DRT-1231) on 1 pins, attempt 1
+   eco: 192 nets rerouted around base_q\[2\]\[83\]$_DFF_P_/SE
+
+The second attempt passed that pin, but its passes then stalled at 705
+markers, the figure at which the full reroute of run T3 had also ended:
+
+==========  ==========
+Pass        Markers
+==========  ==========
+0           3,297
+1           1,164
+2           1,077
+later       705, unchanged over many passes
+==========  ==========
+
+The run was stopped there after 25 minutes of passes without change. The
+markers are shorts, spacing and end-of-line keep-outs on M1 to M4, and the
+first of them sit on lines of equal x (3.99 um, 11.98 um) across the tile,
+which looks like the edges of the router's work tiles rather than wires
+of the ECO. Whether they are real was not judged: that needs the routing
+check of the sign-off command on a final made from the ECO database, in a
+build folder of its own. The tile's final stays the route stage's, and its
+32 slew pins stay open.

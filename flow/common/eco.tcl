@@ -92,8 +92,10 @@ proc eco_legalize_and_reroute {before drc_report} {
     # eight times; only then does every signal wire go.
     set log [file rootname $drc_report].log
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
-        set failed [catch {tee -file $log {detailed_route -output_drc $drc_report \
-                    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1}} message]
+        # tee runs its command at the global level, so it gets the values.
+        set route [list detailed_route -output_drc $drc_report \
+                       -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1]
+        set failed [catch {tee -file $log $route} message]
         if {!$failed} {
             return
         }
@@ -104,25 +106,39 @@ proc eco_legalize_and_reroute {before drc_report} {
         puts "eco: detailed route stopped ($message) on [expr {[llength $pins] / 2}] pins, attempt $attempt"
         set cleared 0
         foreach {line pin} $pins {
-            set pin  [string map {\\ {}} $pin]
+            # The database keeps the escapes of bus-bit names.
             set cut  [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            set name [string range $pin 0 [expr {$cut - 1}]]
+            set inst [$block findInst $name]
             if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} {
+                puts "eco: no instance $name"
                 continue
             }
-            set term [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-            if {$term eq "NULL"} {
-                continue
-            }
-            # Every net on the cell of that pin goes.
-            foreach other [$inst getITerms] {
-                set net [$other getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    puts "eco: rerouting [$net getName] at $pin"
-                    odb::dbWire_destroy [$net getWire]
-                    incr cleared
+            # The nets of every cell within 2 um of that pin's cell go, and
+            # the reach grows by 2 um with each attempt.
+            set reach [expr {2 * $attempt * [$block getDbUnitsPerMicron]}]
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] - $reach}]
+            set y0 [expr {[$box yMin] - $reach}]
+            set x1 [expr {[$box xMax] + $reach}]
+            set y1 [expr {[$box yMax] + $reach}]
+            foreach near [$block getInsts] {
+                set other [$near getBBox]
+                if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+                    continue
+                }
+                foreach term [$near getITerms] {
+                    set net [$term getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                        incr cleared
+                    }
                 }
             }
+            puts "eco: $cleared nets rerouted around $pin"
         }
         if {$cleared == 0} {
             break

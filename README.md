@@ -155,9 +155,17 @@ The items below are open. Those that sign-off judges are also rows of
   mode on the reset bypass of the top (S5).
 - The four-state reset simulation passes on the RTL but fails on the final
   netlists (`make xprop` with `XPROP_NETLIST`): `stx_valid` is unknown from
-  4.26 us, once columns are being processed, in 20 samples. The cause is
-  not yet found; unwritten SRAM words read through gates, which propagate
-  an unknown that the RTL's conditions hide, are the first suspect.
+  4.26 us in 20 samples. The unknown starts at `u_feeder.prefix`, 168 flops
+  without a reset that the first row of a column loads. The netlist feeds
+  each flop's old output into its own input twice (an OA21 after an OAI21,
+  which reduce to the old value AND its inverse), so Icarus keeps the
+  unknown where the RTL loads 0, and it reaches `stx_valid` through the
+  prefix SRAMs, the tiles, a backtrack record and the queue. Diagnostic
+  runs that held the 168 outputs at all 0 and at all 1 until their first
+  load both pass with the RTL's sample counts, so this is gate-model
+  pessimism and not a design fault. A reset on `u_feeder.prefix` would
+  clear it, at the cost of a new top netlist, and the check stays failing
+  until then.
 - Flat timing across both levels (`make flat-timing`, on P2 with the
   tiles of T2) fails where the tile's Liberty view hides it: setup -23.6 ps
   at SS from the hub's end-prefix registers into the tiles, hold -0.9 ps at
