@@ -85,12 +85,12 @@ tile-eco: tile-route
 	    $(TILE_OPENROAD5) flow/stx_tile/eco.tcl
 
 # ---- final database, GDS and views
-# The ECO stage's reroute does not converge on the tile's grid (runs/
-# stx_tile_ir.rst), so the final tile is made from the routed database and
-# the ECO stays a stage of its own.
-TILE_ROUTED ?= 7_route.odb
+# The final tile is made from the ECO stage's database. Its router ends with
+# 705 markers that the sign-off routing check does not count (runs/
+# stx_tile_ir.rst, run T4); TILE_ROUTED=7_route.odb takes the route stage's.
+TILE_ROUTED ?= 7_eco.odb
 
-tile-final: tile-route
+tile-final: $(if $(filter 7_eco.odb,$(TILE_ROUTED)),tile-eco,tile-route)
 	@$(TILE_STAGE) $(TILE_BUILD)/final/final.gds $(TILE_BUILD)/logs/8_final.log \
 	    $(TILE_BUILD)/$(TILE_ROUTED) flow/stx_tile/finish.tcl -- \
 	    env TILE_ROUTED=$(TILE_ROUTED) $(TILE_OPENROAD5) flow/stx_tile/finish.tcl
