@@ -131,6 +131,56 @@ give.
      - 0 (drc and lvs pass)
      - 9,727
      - --
+   * - T4
+     - stx_tile
+     - ECO stage on the route stage of T3, with the retry on DRT-1231; final made from it
+     - +8.3 (func, extracted)
+     - 0
+     - +7.7
+     - --
+     - 705 router markers, 0 in sign-off's routing check
+     - 4,977
+     - 33,875
+   * - S6
+     - stx_tile
+     - full sign-off run of T4: SIGNOFF FAIL only on the pending row that its slew fix made stale
+     - +8.3
+     - 0
+     - +7.7
+     - 0
+     - 0 (drc and lvs pass)
+     - 4,977
+     - --
+   * - S7
+     - stx_tile
+     - full sign-off run of T4 with the stale row removed: SIGNOFF PASS
+     - +8.3
+     - 0
+     - +7.7
+     - 0
+     - 0 (drc and lvs pass)
+     - 4,977
+     - --
+   * - P3
+     - stx_top
+     - rebuilt from synthesis on the tile of T3, new mesh, detailed route, threshold swaps
+     - +10.9 (flow mode, after swaps; -48.1 routed)
+     - 0
+     - +0.8
+     - --
+     - 0
+     - --
+     - 72,842
+   * - S8
+     - stx_top
+     - sign-off run of P3 without the function and deck groups
+     - met in every mode and corner
+     - 0
+     - met
+     - --
+     - 0 (routing)
+     - --
+     - --
 
 2. Records
 ==========
@@ -146,3 +196,5 @@ The runs that decided something have a record of their own:
 - ``stx_tile_ir.rst``: where the tile's drop lay, the denser grid and its sign-off (runs T3 and S4).
 - ``stx_top_route.rst``: top clock tree, congestion, route, ECO and threshold swaps (run P2).
 - ``stx_top_signoff.rst``: first full sign-off run of the top (run S5).
+- ``stx_tile_ir.rst``, section 5: the ECO reroute retried and its sign-off (runs T4, S6, S7).
+- ``stx_top_rebuild.rst``: the top rebuilt on the tile of run T3, with the new mesh and bump feed (runs P3, S8, S9).

@@ -136,11 +136,49 @@ Pass        Markers
 later       705, unchanged over many passes
 ==========  ==========
 
-The run was stopped there after 25 minutes of passes without change. The
-markers are shorts, spacing and end-of-line keep-outs on M1 to M4, and the
-first of them sit on lines of equal x (3.99 um, 11.98 um) across the tile,
-which looks like the edges of the router's work tiles rather than wires
-of the ECO. Whether they are real was not judged: that needs the routing
-check of the sign-off command on a final made from the ECO database, in a
-build folder of its own. The tile's final stays the route stage's, and its
-32 slew pins stay open.
+The passes fell to 705 markers by the fifth and stayed there to the 64th,
+the figure at which the full reroute of run T3 had also ended. The stage
+wrote its database and parasitics and was then stopped during its closing
+reports, so its final was made by hand from that database with the final
+stage's own script (``flow/stx_tile/finish.tcl``, ``TILE_ROUTED=7_eco.odb``)
+in a build folder of its own. The stage's figures are::
+
+   routed     setup WNS   -36.9 TNS   -7411.4  hold WNS     7.4 TNS      0.0 ps  slew over  47  cells  33870
+   eco        setup WNS   -36.6 TNS   -6374.7  hold WNS     7.7 TNS      0.0 ps  slew over   0  cells  33875
+   func       setup WNS     8.3 TNS       0.0  hold WNS     7.7 TNS      0.0 ps  slew over   0  cells  33875
+
+(the first two lines are the flow's own mode, which times the scan-enable
+tree at the compute period). The markers are shorts, spacing and
+end-of-line keep-outs on M1 to M4, and the first of them lie on lines of
+equal x (3.99 um, 11.98 um) across the tile. The sign-off command's
+routing check, which leaves out the router's false markers at the edges of
+its work tiles, passes on that final (``--only routing``, 6 of 6 items).
+The flow now makes the final tile from the ECO stage
+(``TILE_ROUTED ?= 7_eco.odb`` in ``flow/tile.mk``).
+
+6. Sign-off of the ECO tile (runs S6 and S7)
+============================================
+
+The full sign-off run on that final (run S6, ``signoff run
+signoff/stx_tile.toml -D build=build/stx_tile_eco --record``) passed 25
+checks. Its one failure was the electrical check's note that nothing
+failed any longer under the pending row for the slew misses, so the row
+was removed and the run repeated (run S7). The figures of S6 replace the
+tile's row in ``runs/signoff.csv``.
+
+==============  ==========================  ==========================
+Check           Run S4 (route stage)        Run S6 (ECO stage)
+==============  ==========================  ==========================
+electrical      32 pins over at SS (FAIL)   none over (stale row only)
+setup, SS       +3.4 ps                     +8.3 ps
+hold, FF        +7.4 ps                     +7.7 ps
+power           11.18 mW                    11.16 mW
+routing         PASS                        PASS
+cell area       4,975 um2                   4,977 um2
+==============  ==========================  ==========================
+
+Run S7 (``--out build/signoff/stx_tile_eco2``), with the row removed,
+ends ``SIGNOFF PASS stx_tile: 26 passed``. The checks that do not apply
+to the tile are ``frozen``, ``macros``, ``antenna`` (the kit has no
+antenna rules), ``rebuilt``, ``levels``, ``goals``, ``faults`` and
+``record``.

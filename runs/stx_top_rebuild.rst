@@ -64,3 +64,65 @@ and the global route and repair gave the same figures::
 
 The detailed router's markers fell from 25,636 after the first pass to
 3,911 and 2,852 after the next two (P2: 21,937, 3,088, 1,874).
+The router ended clean after its fourth pass (69, then 0 markers).
+
+4. Threshold swaps
+==================
+
+The swap stage (``make top-vt``) took the routed top from -48.1 ps to
++10.9 ps of setup in the flow's own mode, with hold at +0.8 ps at FF, and
+left 15 of 53 slew pins (``reports/7_vt_summary.txt``)::
+
+   routed       setup WNS   -48.1 TNS    -561.3  hold WNS slow    6.8 fast   -3.5 ps  slew over  53
+   setup 3      setup WNS    10.9 TNS       0.0  hold WNS slow   11.6 fast    0.8 ps  slew over  53
+   slew 0       setup WNS    10.9 TNS       0.0  hold WNS slow   11.6 fast    0.8 ps  slew over  15
+   func         setup WNS    10.9 TNS       0.0  hold WNS slow   11.6 fast    0.8 ps  slew over  15
+
+The final top was made from that database (``TOP_ROUTED=7_vt.odb``).
+
+5. Sign-off (run S8)
+====================
+
+The run left out the function group (bench, coverage, mutants, gatesim)
+and the DRC and LVS decks, which take most of a top run (``signoff run
+signoff/stx_top.toml -D build=build/stx_top_t3 -D tile=build/stx_tile_ir
+--only lock,logic,layout,timing -j 6``). It ends ``SIGNOFF FAIL`` with 17
+checks passing.
+
+==============  ===================================  ===================================
+Check           Run S5 (P2, tiles of T2)             Run S8 (P3, tiles of T3)
+==============  ===================================  ===================================
+slack           -6.2 ps, shift mode (FAIL)           setup +9.3 ps, hold +0.8 ps; fails
+                                                     only on the pending row, now removed
+electrical      7 slew pins (worst 345 ps)           15 slew pins (worst 418 ps)
+ir, VDD         6.45% (45.2 mV)                      1.27% (8.87 mV, queue register file)
+ir, VSS         6.41%                                1.515% (10.6 mV, at u_tile7)
+power           182.5 mW                             183.3 mW (estimate)
+routing         PASS                                 PASS, 1,064,887 um of wire
+clock skew      --                                   108.9 ps, latency 460.6 ps
+drc, lvs        PASS                                 not run
+==============  ===================================  ===================================
+
+The slew misses lie on long nets that a single driver takes across the
+die. The worst, 418 ps at ``place14757/A``, is on ``_11767_`` from the
+scan flop ``u_feeder.high_entry_low[158]`` (SDFHx3), whose loads lie up
+to 18 um apart. A buffer is the fix, and only the rerouting ECO stage
+places one.
+
+6. Own checks on P3
+===================
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+``make vt-top``             PASS: top 0.97%, tile 0.64%, whole block 0.71% SLVT
+``make floorplan-top``      PASS: aspect 1.2495, long edge south, 18 macros,
+                            channels 1.92 to 6.00 um
+``make flat-timing``        FAIL: setup -14.6 ps out of a tile and -4.8 ps
+                            inside one (func, SS); hold +0.8 ps; shift +21.7 ps
+==========================  ====================================================
+
+Flat timing improved on every figure against P2 (-23.6 ps into the tiles,
+-0.9 ps hold, -22.0 ps in shift mode). The worst path now runs from
+``u_tile0/u_min.g_class[1].best_start[0]`` along the scan chain to the
+port ``scan_out[1]``, which the top's own run passes on the tile's view.

@@ -12,8 +12,10 @@ ten SRAM macros and eight instances of one hardened segment-cost tile,
 ![routed top level](runs/images/stx_top_route.png)
 
 **Status: not signed off.** Both levels have been taken to GDS and through
-the full sign-off run (tile S4: SIGNOFF FAIL on slew alone; top S5:
-SIGNOFF FAIL on slack, slew, IR drop and record). The open items are listed at the end, and each is
+the sign-off command. The tile's final, made from its ECO stage (run T4),
+is signed off: SIGNOFF PASS, 26 checks (run S7). The top, rebuilt on the tile of run T3 (run P3), meets setup
+and hold in every mode and corner and passes routing (S8), with IR drop
+and slew still open. The open items are listed at the end, and each is
 also a row of `signoff/pending`. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
@@ -28,18 +30,20 @@ estimates.
 | Cycles per column, sustained | at most 5,000 | 4,615 | bench run `workload` (`make function`) |
 | Recursion turnaround | at most 12 cycles | 10 | `tests/turnaround` |
 | Frame time, 960 columns at 833 ps | at most 4 ms | 3.69 ms | from the two figures above |
-| Tile setup at SS, hold at FF | at least 0 | +3.4 ps, +7.4 ps (sign-off, extracted) | S4 |
-| Tile full sign-off | SIGNOFF PASS | SIGNOFF FAIL on slew alone (32 pins on one net, worst 328 ps against 320 ps); 24 checks pass, DRC and LVS clean | S4 |
-| Tile static IR drop | at most 0.5% (tile's share of 2%) | 0.38% (2.69 mV) at 11.18 mW | S4 |
-| Top setup at SS, `func` | at least 0 | +1.4 ps after threshold swaps (router's parasitics); the reset bypass of test mode -6.2 ps | P2 |
-| Top hold at FF | at least 0 | +0.3 ps (router's parasitics) | P2 |
-| Top full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, among them equiv, rtl, crossings, gatesim, mutants, routing, DRC, LVS and power (182.5 mW, estimate); fails on slack (-6.2 ps in shift mode, reset bypass), electrical (7 slew pins), IR drop (6.45% against 1.5%) and record (no row); levels open | S5 |
+| Tile setup at SS, hold at FF | at least 0 | +8.3 ps, +7.7 ps (sign-off, extracted) | S6 |
+| Tile full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (S7, after S6 failed only on the slew row that the ECO made stale) | S7 |
+| Tile slew | at most 320 ps | no pin over (the ECO stage splits the net of 111 loads that S4 failed on) | S6 |
+| Tile static IR drop | at most 0.5% (tile's share of 2%) | 0.38% (2.69 mV) at 11.16 mW | S6 |
+| Top setup at SS | at least 0 | +9.3 ps, every mode (sign-off, extracted) | S8 |
+| Top hold at FF | at least 0 | +0.8 ps (sign-off, extracted) | S8 |
+| Top sign-off | SIGNOFF PASS | S8 (no function or deck groups): 17 checks pass, among them slack, routing, equiv, rtl, crossings, clocks, sdc and power (183.3 mW, estimate); open on IR drop and slew (15 pins, worst 418 ps). The last full run, S5 on the older top, passed DRC, LVS, gatesim and mutants | S8, S5 |
+| Top static IR drop | at most 1.5% (top's share of 2%) | S8: VDD 1.27% (8.87 mV), VSS 1.515% (10.6 mV) with bumps every 38.88 x 50.4 um; S9: see `runs/stx_top_rebuild.rst` | S8, S9 |
 | Top global route | no overflow at macro and channel edges | no overflow on any layer; map `runs/images/stx_top_congestion.png` | P2 |
-| Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 1.500:1, 58.3% after scan, 67.7% routed | T1, T3 (`make floorplan-tile-routed`) |
+| Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 1.500:1, 58.3% after scan, 68.1% routed | T1, S6 |
 | Top outline | 1.25:1, long edge south | 383.62 x 307.02 um, 1.249:1, long edge south | P1, `make floorplan-top` |
 | Channels | at most 12 um | 1.92 to 6.00 um between facing macros, 5.94 um between tiles | `make floorplan-top` on P1 |
 | South-edge pin order | as `flow/pin_order.txt` | 324 pins match | `make check-pins` |
-| SLVT share | at most 25% of cells | tile 0.16%, whole block 0.14% before the swaps | `make vt-top` on P1 |
+| SLVT share | at most 25% of cells | top 0.97%, tile 0.64%, whole block 0.71% | `make vt-top` on P3 |
 | Mutants | 26 of 30 and 14 of 20 (control) | top 26 and 17, tile 29 and 20 | `make function`, S4 |
 | Coverage | 90% of lines and branches | 99.3% lines, 97.9% branches (top bench); tile 100% and 100% | `make function`, S4 |
 | Cells | tile about 28,000, top about 20,000 | tile 27,713, top 57,608 (synthesis) | `runs/rows.rst` |
@@ -108,7 +112,7 @@ time.
 | Target | Stage |
 |---|---|
 | `make tile-final-views` | tile from RTL to GDS (synthesis, floorplan, grid, scan, placement, clock tree, route, ECO, fill, stream) and its LEF and one Liberty view a corner |
-| `make top-final` | top from RTL to GDS on the tile's views (the same stages, with `top-cts`, `top-route`, `top-eco`) |
+| `make top-final` | top from RTL to GDS on the tile's views (the same stages, with `top-cts`, `top-route` and the threshold-swap stage `top-vt`; `top-eco` reroutes and is not in the chain) |
 | `make top-congestion` | the top's global route on the clock-tree database, the router's table and a congestion map |
 | `make signoff-tile`, `make signoff-top` | the full sign-off run of one level |
 | `make own-checks` | the project's own checks below, on the final databases |
@@ -139,20 +143,23 @@ command's electrical check.
 The items below are open. Those that sign-off judges are also rows of
 `signoff/pending`.
 
-- The top of run P2 and its sign-off run S5 use the tile of run T2, on the
-  grid before M5 and M6 were made denser. The committed flow builds the
-  tile of run T3, which passes IR drop (S4), and the top has not yet been
-  rebuilt on it. The top's `levels` check needs a passing tile run on the
-  same stream, which neither tile run gives yet.
-- Top IR drop: 6.45% against 1.5% (S5), about 3.5% across the whole die
-  from the M8 and M9 mesh between the bump feed points, and up to 45 mV at
-  the queue register file. The mesh and the feed points need another pass.
-- The ECO stage that reroutes (`make tile-eco`, `make top-eco`) stops on
-  DRT-1231 and its full-reroute fallback does not converge (705 router
-  violations on the tile, 1,291 on the top), so both finals are made
-  without it. Left open by that: 32 slew pins on one net of 111 loads in
-  the tile (S4), 7 slew pins in the top (S5), and -6.2 ps setup in shift
-  mode on the reset bypass of the top (S5).
+- The top of run P3 is built on the tile of run T3, made from the route
+  stage. The flow now makes the final tile from the ECO stage (run T4),
+  whose views differ from T3's in the split slew net, and the top has not
+  yet been built on it. The top's `levels` check needs a whole passing run
+  of the tile whose GDS the top merges.
+- The last run of the top (S8) left out the function group and the DRC
+  and LVS decks, which S5 passed on the older top. The grid above M7
+  changed since, so DRC on the top must be run again. The top has no row
+  in `runs/signoff.csv` until its next full run.
+- Top IR drop: S8 read VDD 1.27% and VSS 1.515% against 1.5% (was 6.45%
+  in S5), after the M8 and M9 straps were doubled, the queue register file
+  got its own M5 straps and each bump was fed along the straps under its
+  pad. The worst VSS point lies between bump rows at `u_tile7`.
+- Top slew: 15 pins at SS over 320 ps (worst 418 ps on a net from the scan
+  flop `u_feeder.high_entry_low[158]`) in S8. They need buffers, which
+  only the rerouting ECO stage gives. That stage now passes the pins
+  without access point on the tile (T4), but has not been run on the top.
 - The four-state reset simulation passes on the RTL but fails on the final
   netlists (`make xprop` with `XPROP_NETLIST`): `stx_valid` is unknown from
   4.26 us in 20 samples. The unknown starts at `u_feeder.prefix`, 168 flops
@@ -166,19 +173,19 @@ The items below are open. Those that sign-off judges are also rows of
   pessimism and not a design fault. A reset on `u_feeder.prefix` would
   clear it, at the cost of a new top netlist, and the check stays failing
   until then.
-- Flat timing across both levels (`make flat-timing`, on P2 with the
-  tiles of T2) fails where the tile's Liberty view hides it: setup -23.6 ps
-  at SS from the hub's end-prefix registers into the tiles, hold -0.9 ps at
-  FF inside a tile (+6.9 ps alone), and -22.0 ps in shift mode on the reset
-  bypass into the tiles. The top-only paths equal sign-off's figures.
+- Flat timing across both levels (`make flat-timing` on P3 with the tiles
+  of T3) fails at SS in the functional mode: -14.6 ps out of a tile along
+  the scan chain to the port `scan_out[1]`, and -4.8 ps inside a tile into
+  a clock gate's enable (+3.4 ps in the tile alone). Hold is met (+0.8 ps)
+  and the shift-mode reset bypass is met (+21.7 ps), both missed on P2.
+  The tile's Liberty view gives scalar setup and hold constraints on its
+  inputs, which do not follow the slew that the top drives into a pin.
 - The four-state simulation runs on a copy of the RTL rewritten by
   `tests/xprop/icarus_rtl.py`, because Icarus Verilog 13 cannot elaborate
   some constructs that Verilator and Yosys accept.
 - The tile's mutant and coverage figures come with its own bench, an extra
   bench that does not count at a release; the design's own bench alone
   reaches 73% of the tile's mutants.
-- `runs/signoff.csv` holds the tile's row (S4) only; the top is recorded
-  once it is built on the current tile.
 - The top's own logic is 57,608 cells against a planned 20,000 (see
   `runs/rows.rst`).
 - Columns that follow column FRAME_COLS - 1 without a new `col_sof` leave
