@@ -181,6 +181,16 @@ give.
      - 0 (routing)
      - --
      - --
+   * - S9
+     - stx_top
+     - IR check alone on P3, bump rows every 43.2 um: VDD 1.19%, VSS 1.41%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 2. Records
 ==========

@@ -126,3 +126,22 @@ Flat timing improved on every figure against P2 (-23.6 ps into the tiles,
 -0.9 ps hold, -22.0 ps in shift mode). The worst path now runs from
 ``u_tile0/u_min.g_class[1].best_start[0]`` along the scan chain to the
 port ``scan_out[1]``, which the top's own run passes on the tile's view.
+
+7. Bump rows closer (run S9)
+============================
+
+S8 left VSS 0.015% over the top's share, at ``u_tile7`` between two bump
+rows near the south edge, so the rows were brought from 50.4 um to 43.2 um
+apart (seven rows in place of six, 700 feed points a net). The layout is
+unchanged. The IR check alone was run again (``--only ir --out
+build/signoff/stx_top_p3_ir``):
+
+======  ===========================  ==============================
+Rail    Run S8 (rows every 50.4 um)  Run S9 (rows every 43.2 um)
+======  ===========================  ==============================
+VDD     1.27%, 8.87 mV               1.19%, 8.35 mV
+VSS     1.515%, 10.6 mV (FAIL)       1.41%, 9.89 mV
+======  ===========================  ==============================
+
+Both worst points of S9 lie at the queue register file. The drop's row
+leaves the pending list. Against S5 the drop fell from 6.45% to 1.41%.

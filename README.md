@@ -14,8 +14,8 @@ ten SRAM macros and eight instances of one hardened segment-cost tile,
 **Status: not signed off.** Both levels have been taken to GDS and through
 the sign-off command. The tile's final, made from its ECO stage (run T4),
 is signed off: SIGNOFF PASS, 26 checks (run S7). The top, rebuilt on the tile of run T3 (run P3), meets setup
-and hold in every mode and corner and passes routing (S8), with IR drop
-and slew still open. The open items are listed at the end, and each is
+and hold in every mode and corner and passes routing (S8) and IR drop
+(S9), with slew still open. The open items are listed at the end, and each is
 also a row of `signoff/pending`. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
@@ -37,7 +37,7 @@ estimates.
 | Top setup at SS | at least 0 | +9.3 ps, every mode (sign-off, extracted) | S8 |
 | Top hold at FF | at least 0 | +0.8 ps (sign-off, extracted) | S8 |
 | Top sign-off | SIGNOFF PASS | S8 (no function or deck groups): 17 checks pass, among them slack, routing, equiv, rtl, crossings, clocks, sdc and power (183.3 mW, estimate); open on IR drop and slew (15 pins, worst 418 ps). The last full run, S5 on the older top, passed DRC, LVS, gatesim and mutants | S8, S5 |
-| Top static IR drop | at most 1.5% (top's share of 2%) | S8: VDD 1.27% (8.87 mV), VSS 1.515% (10.6 mV) with bumps every 38.88 x 50.4 um; S9: see `runs/stx_top_rebuild.rst` | S8, S9 |
+| Top static IR drop | at most 1.5% (top's share of 2%) | VDD 1.19% (8.35 mV), VSS 1.41% (9.89 mV), both at the queue register file, with bump rows every 43.2 um (S9); 1.27% and 1.515% with rows every 50.4 um (S8) | S9, S8 |
 | Top global route | no overflow at macro and channel edges | no overflow on any layer; map `runs/images/stx_top_congestion.png` | P2 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 1.500:1, 58.3% after scan, 68.1% routed | T1, S6 |
 | Top outline | 1.25:1, long edge south | 383.62 x 307.02 um, 1.249:1, long edge south | P1, `make floorplan-top` |
@@ -152,10 +152,10 @@ The items below are open. Those that sign-off judges are also rows of
   and LVS decks, which S5 passed on the older top. The grid above M7
   changed since, so DRC on the top must be run again. The top has no row
   in `runs/signoff.csv` until its next full run.
-- Top IR drop: S8 read VDD 1.27% and VSS 1.515% against 1.5% (was 6.45%
-  in S5), after the M8 and M9 straps were doubled, the queue register file
-  got its own M5 straps and each bump was fed along the straps under its
-  pad. The worst VSS point lies between bump rows at `u_tile7`.
+- Top IR drop passes (S9: VSS 1.41% against 1.5%) with little margin, and
+  only on the bump map of `flow/stx_top/power_sources.py` (16 um pads on a
+  38.88 x 43.2 um grid, VDD and VSS in a checkerboard), which the package
+  must provide. The run checked the drop alone, on the layout of P3.
 - Top slew: 15 pins at SS over 320 ps (worst 418 ps on a net from the scan
   flop `u_feeder.high_entry_low[158]`) in S8. They need buffers, which
   only the rerouting ECO stage gives. That stage now passes the pins
