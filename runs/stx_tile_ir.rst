@@ -156,6 +156,11 @@ its work tiles, passes on that final (``--only routing``, 6 of 6 items).
 The flow now makes the final tile from the ECO stage
 (``TILE_ROUTED ?= 7_eco.odb`` in ``flow/tile.mk``).
 
+In this run the retry's router wrote its marker report to a file named
+after the unexpanded variable, because ``tee`` runs its command at the
+global level. The committed script passes the path as a value, which
+changes nothing but the report's name.
+
 6. Sign-off of the ECO tile (runs S6 and S7)
 ============================================
 
