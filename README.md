@@ -11,12 +11,12 @@ ten SRAM macros and eight instances of one hardened segment-cost tile,
 
 ![routed top level](runs/images/stx_top_route.png)
 
-**Status: not signed off.** Both levels have been taken to GDS and through
-the sign-off command. The tile's final, made from its ECO stage (run T4),
-is signed off: SIGNOFF PASS, 26 checks (run S7). The top, rebuilt on the tile of run T3 (run P3), meets setup
-and hold in every mode and corner and passes routing (S8) and IR drop
-(S9), with slew still open. The open items are listed at the end, and each is
-also a row of `signoff/pending`. The RTL is frozen (see RTL freeze).
+**Status: the tile is signed off, the top is not.** The tile's final,
+made from its ECO stage (run T4), ends SIGNOFF PASS with 26 checks (run
+S7). The top, rebuilt on the tile of run T3 (run P3), meets setup and hold
+in every mode and corner and passes routing (S8) and IR drop (S9), with
+slew still open. The open items are listed at the end, and each is also a
+row of `signoff/pending`. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
 
@@ -36,7 +36,7 @@ estimates.
 | Tile static IR drop | at most 0.5% (tile's share of 2%) | 0.38% (2.69 mV) at 11.16 mW | S6 |
 | Top setup at SS | at least 0 | +9.3 ps, every mode (sign-off, extracted) | S8 |
 | Top hold at FF | at least 0 | +0.8 ps (sign-off, extracted) | S8 |
-| Top sign-off | SIGNOFF PASS | S8 (no function or deck groups): 17 checks pass, among them slack, routing, equiv, rtl, crossings, clocks, sdc and power (183.3 mW, estimate); open on IR drop and slew (15 pins, worst 418 ps). The last full run, S5 on the older top, passed DRC, LVS, gatesim and mutants | S8, S5 |
+| Top sign-off | SIGNOFF PASS | S8 (no function or deck groups): 17 checks pass, among them slack, routing, equiv, rtl, crossings, clocks, sdc and power (183.3 mW, estimate); open on slew (15 pins, worst 418 ps) and on IR drop, which S9 closed. The last full run, S5 on the older top, passed DRC, LVS, gatesim and mutants | S8, S5 |
 | Top static IR drop | at most 1.5% (top's share of 2%) | VDD 1.19% (8.35 mV), VSS 1.41% (9.89 mV), both at the queue register file, with bump rows every 43.2 um (S9); 1.27% and 1.515% with rows every 50.4 um (S8) | S9, S8 |
 | Top global route | no overflow at macro and channel edges | no overflow on any layer; map `runs/images/stx_top_congestion.png` | P2 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 1.500:1, 58.3% after scan, 68.1% routed | T1, S6 |
