@@ -191,6 +191,16 @@ give.
      - --
      - --
      - --
+   * - S10
+     - stx_top
+     - gatesim and LVS on P3: both pass
+     - --
+     - --
+     - --
+     - --
+     - 0 (lvs passes; drc not run)
+     - --
+     - --
 
 2. Records
 ==========
@@ -207,4 +217,4 @@ The runs that decided something have a record of their own:
 - ``stx_top_route.rst``: top clock tree, congestion, route, ECO and threshold swaps (run P2).
 - ``stx_top_signoff.rst``: first full sign-off run of the top (run S5).
 - ``stx_tile_ir.rst``, section 5: the ECO reroute retried and its sign-off (runs T4, S6, S7).
-- ``stx_top_rebuild.rst``: the top rebuilt on the tile of run T3, with the new mesh and bump feed (runs P3, S8, S9).
+- ``stx_top_rebuild.rst``: the top rebuilt on the tile of run T3, with the new mesh and bump feed (runs P3, S8, S9, S10).

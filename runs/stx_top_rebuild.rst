@@ -145,3 +145,14 @@ VSS     1.515%, 10.6 mV (FAIL)       1.41%, 9.89 mV
 
 Both worst points of S9 lie at the queue register file. The drop's row
 leaves the pending list. Against S5 the drop fell from 6.45% to 1.41%.
+
+8. Gate simulation, LVS and scan flush (run S10)
+================================================
+
+The gate-level bench and LVS were run on the final of P3 (``--only
+gatesim,lvs --out build/signoff/stx_top_p3_gl``): gatesim passes 24 of 24
+items and LVS 7 of 7. The scan flush of the final netlist (``make
+scan-flush-top`` with ``SCAN_TOP_NETLIST=build/stx_top_t3/final/final.v``)
+shifts 3,600 cycles through the 17 chains and ends ``SCAN FLUSH PASS``
+with no bit wrong. The bench, coverage and mutant checks and DRC were not
+run on P3.

@@ -36,7 +36,7 @@ estimates.
 | Tile static IR drop | at most 0.5% (tile's share of 2%) | 0.38% (2.69 mV) at 11.16 mW | S6 |
 | Top setup at SS | at least 0 | +9.3 ps, every mode (sign-off, extracted) | S8 |
 | Top hold at FF | at least 0 | +0.8 ps (sign-off, extracted) | S8 |
-| Top sign-off | SIGNOFF PASS | S8 (no function or deck groups): 17 checks pass, among them slack, routing, equiv, rtl, crossings, clocks, sdc and power (183.3 mW, estimate); open on slew (15 pins, worst 418 ps) and on IR drop, which S9 closed. The last full run, S5 on the older top, passed DRC, LVS, gatesim and mutants | S8, S5 |
+| Top sign-off | SIGNOFF PASS | S8 (no function or deck groups): 17 checks pass, among them slack, routing, equiv, rtl, crossings, clocks, sdc and power (183.3 mW, estimate); open on slew (15 pins, worst 418 ps) and on IR drop, which S9 closed. gatesim and LVS pass on P3 (S10). DRC was last run on the older top (S5, pass) | S8, S10, S5 |
 | Top static IR drop | at most 1.5% (top's share of 2%) | VDD 1.19% (8.35 mV), VSS 1.41% (9.89 mV), both at the queue register file, with bump rows every 43.2 um (S9); 1.27% and 1.515% with rows every 50.4 um (S8) | S9, S8 |
 | Top global route | no overflow at macro and channel edges | no overflow on any layer; map `runs/images/stx_top_congestion.png` | P2 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 1.500:1, 58.3% after scan, 68.1% routed | T1, S6 |
@@ -148,10 +148,11 @@ The items below are open. Those that sign-off judges are also rows of
   whose views differ from T3's in the split slew net, and the top has not
   yet been built on it. The top's `levels` check needs a whole passing run
   of the tile whose GDS the top merges.
-- The last run of the top (S8) left out the function group and the DRC
-  and LVS decks, which S5 passed on the older top. The grid above M7
-  changed since, so DRC on the top must be run again. The top has no row
-  in `runs/signoff.csv` until its next full run.
+- The top of P3 has not had a whole sign-off run. S8, S9 and S10 together
+  left out the bench, coverage and mutants (the RTL is unchanged since S5,
+  which passed them) and DRC, which S5 passed on the older top. The grid
+  above M7 changed since, so DRC on the top must be run again. The top has
+  no row in `runs/signoff.csv` until its next full run.
 - Top IR drop passes (S9: VSS 1.41% against 1.5%) with little margin, and
   only on the bump map of `flow/stx_top/power_sources.py` (16 um pads on a
   38.88 x 43.2 um grid, VDD and VSS in a checkerboard), which the package
