@@ -162,7 +162,7 @@ The items below are open. Those that sign-off judges are also rows of
   only the rerouting ECO stage gives. That stage now passes the pins
   without access point on the tile (T4), but has not been run on the top.
 - The four-state reset simulation passes on the RTL but fails on the final
-  netlists (`make xprop` with `XPROP_NETLIST`): `stx_valid` is unknown from
+  netlists of P2 (`make xprop` with `XPROP_NETLIST`; not run on P3): `stx_valid` is unknown from
   4.26 us in 20 samples. The unknown starts at `u_feeder.prefix`, 168 flops
   without a reset that the first row of a column loads. The netlist feeds
   each flop's old output into its own input twice (an OA21 after an OAI21,
