@@ -25,3 +25,9 @@ name           = "comp_clk"
 modes          = ["shift"]
 period_ns      = 5.0               # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# ---- outline, frozen with the RTL ------------------------------------------
+# 107.73 x 71.82 um: 1.5:1 at 58% utilization after scan
+[[goal]]
+figure = "die_area_um2"
+max    = 7740

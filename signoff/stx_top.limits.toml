@@ -86,3 +86,9 @@ macro_mw.fakeregfile_64x64  = 1.5  # stixel queue
 [[goal]]
 figure = "bench_cycles_per_column"
 max    = 5000
+
+# ---- outline, frozen with the RTL ------------------------------------------
+# 383.616 x 307.020 um: 1.25:1 with the long edge south
+[[goal]]
+figure = "die_area_um2"
+max    = 117800
