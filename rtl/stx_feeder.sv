@@ -576,15 +576,26 @@ module stx_feeder
   assign high_next = add_high(high_base, high_delta, high_carries);
   assign entry     = high_base | high_entry_low;
 
+  // The prefix register is reset although the first row never reads its old
+  // value: in the netlist that old value reconverges through the adder's
+  // carry logic (out AND NOT out), which a four-state simulation of the gates
+  // cannot resolve, so an unreset prefix made stx_valid unknown there.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < ENTRY_W; b++) begin
-      if (LOW[b] && low_valid) begin
-        prefix[b] <= low_next[b];
-      end
-      if (!LOW[b] && high_valid) begin
-        prefix[b] <= high_next[b];
+    if (rst) begin
+      prefix <= '0;
+    end else begin
+      for (int b = 0; b < ENTRY_W; b++) begin
+        if (LOW[b] && low_valid) begin
+          prefix[b] <= low_next[b];
+        end
+        if (!LOW[b] && high_valid) begin
+          prefix[b] <= high_next[b];
+        end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (high_valid) begin
       staged[high_row[2:0]] <= entry;
     end
