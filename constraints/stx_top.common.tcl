@@ -49,6 +49,14 @@ if {$top_mode eq "flow"} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: reset synchronizers in use, SRAM enables live.
     set_case_analysis 0 [get_ports scan_mode]
+    # Functional mode: scan_out carries the last register of each chain,
+    # which the tester samples only in scan shift (timed at the shift period
+    # in stx_top.shift.sdc) and the interface leaves undefined while
+    # scan_mode is low, so no capture of these ports exists in this mode
+    # (Porphyry-STX interface, section 1). The tile's view does not follow the
+    # clock slew that the top drives into a tile, so flat timing read these
+    # functional-period budgets up to 24 ps worse than the view did.
+    set_false_path -to [get_ports {scan_out[*]}]
 } elseif {$top_mode eq "shift"} {
     # Scan shift: every chain shifts while scan_en is held high.
     set_case_analysis 1 [get_ports scan_en]

@@ -42,7 +42,8 @@ scan_en            in                 scan shift enable
 scan_mode          in                 test mode: reset synchronizers bypassed, SRAMs
                                       disabled
 scan_in[16:0]      in                 scan chain inputs (0 to 15 compute, 16 fabric)
-scan_out[16:0]     out                scan chain outputs
+scan_out[16:0]     out                scan chain outputs, defined only while scan_mode
+                                      is high; sampled in scan shift only
 =================  ======  =========  ==================================================
 
 2. Column stream

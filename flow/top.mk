@@ -136,12 +136,12 @@ top-eco: top-route
 	    $(TOP_OPENROAD8) flow/stx_top/eco.tcl
 
 # ---- threshold swaps on the routed database
-# The ECO stage's reroute ended with router violations on the top too
-# (runs/stx_top_route.rst). Threshold swaps move no pin, so they need no
-# new routing, and the final top is made from their database.
-top-vt: top-route
+# They follow the ECO stage, whose reroute buffers the nets that the
+# extracted wires take over the slew limit. Swaps move no pin, so they need
+# no new routing, and the final top is made from their database.
+top-vt: top-eco
 	@$(TOP_STAGE) $(TOP_BUILD)/7_vt.odb $(TOP_BUILD)/logs/7_vt.log \
-	    $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/stx_top/vt.tcl flow/common/vt_eco.tcl \
+	    $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.spef flow/stx_top/vt.tcl flow/common/vt_eco.tcl \
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
 	    $(TOP_OPENROAD8) flow/stx_top/vt.tcl
 

@@ -40,7 +40,11 @@ estimate_parasitics -placement
 # Every port gets a buffer of its own next to its pin.
 buffer_ports -inputs -outputs
 
-repair_design -slew_margin 10 -cap_margin 10
+# Margins: extraction of run P3 read 40.7 fF of wire on the 120 um net
+# _11767_ (u_feeder.high_entry_low[158] to five loads), about 1.6 times what
+# the layer values used here give, and 15 pins ended over the slew limit
+# (worst 418 ps). Long nets are buffered here, while cells can still move.
+repair_design -slew_margin 35 -cap_margin 25
 
 repair_tie_fanout -separation 0 */TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0 */TIEHIx1_ASAP7_75t_L/H
@@ -52,7 +56,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 
 # Timing repair can leave a slew just over the limit on the nets it sized.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 35 -cap_margin 25
 
 # ==========================================================================
 # Detailed placement

@@ -52,8 +52,11 @@ record_stage global
 
 # Margins: the detailed routes of run P2 raised slews past the limit on 33
 # pins that had passed here at a margin of 10%, and its reset bypass
-# missed by 6.2 ps in shift mode once routed, hence 20% and 10 ps.
-repair_design -slew_margin 20 -cap_margin 10
+# missed by 6.2 ps in shift mode once routed, hence 10 ps of setup. Run P3
+# still ended 15 pins over the slew limit at a slew margin of 20%: the
+# extracted wire capacitance of its long nets was about 1.6 times the
+# estimate (the placement stage says more), hence 35%.
+repair_design -slew_margin 35 -cap_margin 25
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 8 -setup_margin 0
@@ -75,6 +78,17 @@ check_placement -verbose
 detailed_route -output_drc $reports/7_route_drc.rpt \
     -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/7_route_antennas.txt
+
+# ---- names
+# Cells and nets that the scan stage once named with bare brackets cannot
+# be matched by a SPEF reader, so they lose them before extraction.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[regexp {^u_tile\d_scan_in\[\d\]_(drive|scan)$} $name]} {
+        $object rename [regsub -all {[][]} $name _]
+    }
+}
 write_db $build/7_route.odb
 
 # ==========================================================================

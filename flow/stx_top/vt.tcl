@@ -7,23 +7,14 @@ set build   $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/7_route.odb
-
-# ---- names
-# Cells and nets that the scan stage once named with bare brackets cannot
-# be matched by a SPEF reader, so they lose them.
-set block [ord::get_db_block]
-foreach object [concat [$block getInsts] [$block getNets]] {
-    set name [$object getName]
-    if {[regexp {^u_tile\d_scan_in\[\d\]_(drive|scan)$} $name]} {
-        $object rename [regsub -all {[][]} $name _]
-    }
-}
+# The threshold swaps follow the ECO stage, whose reroute added the
+# buffers that slew needed on the extracted wires.
+read_db $build/7_eco.odb
 set corner_vts {LVT RVT SLVT}
 source flow/stx_top/libraries.tcl
 source flow/common/corners.tcl
-read_spef -corner slow $build/7_route.spef
-read_spef -corner fast $build/7_route.spef
+read_spef -corner slow $build/7_eco.spef
+read_spef -corner fast $build/7_eco.spef
 set ::clock_tree_built 1
 read_sdc constraints/stx_top.common.tcl
 set_propagated_clock [all_clocks]
