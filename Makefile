@@ -26,6 +26,7 @@ unit-tests:
 	bash tests/units/run.sh
 	bash tests/cdc/run.sh
 	bash tests/hub/run.sh
+	bash tests/ir_sum/run.sh
 
 turnaround:
 	bash tests/turnaround/run.sh
@@ -66,20 +67,25 @@ check-pins: top-floorplan
 # make -k signoff rebuilds both levels to GDS, then runs the sign-off
 # command on each and the project's own checks on the final databases. The
 # top is made by a second make, which then finds the tile's final views.
-FINAL_TILE = build/stx_tile/final
-FINAL_TOP  = build/stx_top/final
-FINAL_CHECKS = CHECK_TILE_ODB=$(FINAL_TILE)/final.odb CHECK_TOP_ODB=$(FINAL_TOP)/final.odb \
-               CHECK_TILE_ROUTED_ODB=$(FINAL_TILE)/final.odb \
-               SCAN_TILE_NETLIST=$(FINAL_TILE)/final.v SCAN_TOP_NETLIST=$(FINAL_TOP)/final.v \
-               XPROP_NETLIST="$(FINAL_TOP)/final.v $(FINAL_TILE)/final.v"
+SIGNOFF_OUT  ?= build/signoff
+FINAL_TILE    = $(TILE_BUILD)/final
+FINAL_TOP     = $(TOP_BUILD)/final
+FINAL_CHECKS  = TILE_BUILD=$(TILE_BUILD) TOP_BUILD=$(TOP_BUILD) \
+                CHECK_TILE_ODB=$(FINAL_TILE)/final.odb CHECK_TOP_ODB=$(FINAL_TOP)/final.odb \
+                CHECK_TILE_ROUTED_ODB=$(FINAL_TILE)/final.odb \
+                SCAN_TILE_NETLIST=$(FINAL_TILE)/final.v SCAN_TOP_NETLIST=$(FINAL_TOP)/final.v \
+                XPROP_NETLIST="$(FINAL_TOP)/final.v $(FINAL_TILE)/final.v" \
+                IR_TILE_REPORT=$(SIGNOFF_OUT)/stx_tile/report.json \
+                IR_TOP_REPORT=$(SIGNOFF_OUT)/stx_top/report.json
 OWN_CHECKS = xprop scan-flush-tile scan-flush-top vt-tile vt-top \
-             floorplan-tile-routed floorplan-top flat-timing
+             floorplan-tile-routed floorplan-top flat-timing ir-sum
 
 signoff-tile:
-	signoff run signoff/stx_tile.toml --out build/signoff/stx_tile
+	signoff run signoff/stx_tile.toml -D build=$(TILE_BUILD) --out $(SIGNOFF_OUT)/stx_tile
 
 signoff-top:
-	signoff run signoff/stx_top.toml --out build/signoff/stx_top
+	signoff run signoff/stx_top.toml -D build=$(TOP_BUILD) -D tile=$(TILE_BUILD) \
+	    --out $(SIGNOFF_OUT)/stx_top
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS)

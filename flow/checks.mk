@@ -9,7 +9,7 @@ CHECK_TILE_ODB  ?= build/stx_tile/5_place.odb
 CHECK_TOP_ODB   ?= build/stx_top/5_place.odb
 
 .PHONY: xprop scan-flush-tile scan-flush-top vt-tile vt-top check-inputs-tile check-inputs-top \
-        flat-timing flat-timing-dev \
+        flat-timing flat-timing-dev ir-sum \
         floorplan-top floorplan-tile-routed
 
 check-inputs-tile:
@@ -105,3 +105,11 @@ flat-timing:
 
 flat-timing-dev:
 	python3 scripts/flat_timing.py --development --out $(FLAT_OUT)_dev
+
+# ---- drop of both levels by rail
+# The tile's rails hang from the top's, so their drops add.
+IR_TILE_REPORT ?= build/signoff/stx_tile/report.json
+IR_TOP_REPORT  ?= build/signoff/stx_top/report.json
+
+ir-sum:
+	python3 scripts/ir_sum.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
