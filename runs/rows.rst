@@ -38,3 +38,18 @@ a 1,344-bit spine-edge register for the candidate buses (quick synthesis:
 banks, the 8-beat buffer and its totals (13,775 cells). The specification's
 size limit for the top is 40,000 cells, and sign-off allows a synthesized
 netlist of 1.5 times that, buffers and ties aside, so 57,608 cells fit.
+
+3. Planned size after the RTL freeze
+====================================
+
+The top's synthesized size with the hub's three 1,344-bit word registers and
+the feeder's staging word is now the planned size of ``stx_top``. The last
+RTL change, a synchronous reset on the feeder's 168-bit prefix register,
+gave the count below (``make top-synth`` of run P4).
+
+==========  =========  ======================================
+Level       Planned    Synthesis
+==========  =========  ======================================
+stx_top     57,608     57,403 (run P4, after the prefix reset)
+stx_tile    28,000     27,713 (runs T3 and T4, tile RTL unchanged)
+==========  =========  ======================================
