@@ -45,6 +45,38 @@ record_stage routed
 source flow/common/eco.tcl
 set before [eco_snapshot]
 global_route -start_incremental
+
+# ---- tile clock pins
+# The tree reached each tile's clk pin over a shared leaf wire of about
+# 60 ps, with 200 ps of slew (flat timing of run P3), while the tile was
+# closed with a BUFx4 at that pin. Past the tree's last common buffer that
+# wire took the 5% derate on both sides, and the slow edge slowed the
+# tile's first buffers, so paths inside a tile read 8 ps worse flat than
+# alone. A buffer at each pin puts the long wire ahead of the common point
+# and hands the tile a sharp edge.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tiles {}
+foreach cell [get_cells -filter "ref_name == stx_tile" *] {
+    lappend tiles [get_full_name $cell]
+}
+foreach tile [lsort $tiles] {
+    set inst [$block findInst $tile]
+    set pin  [[$inst findITerm clk] getBBox]
+    set edge [$inst getBBox]
+    set x    [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    if {$x < ([$edge xMin] + [$edge xMax]) / 2.0 / $dbu} {
+        set x [expr {$x - 1.5}]
+    } else {
+        set x [expr {$x + 1.5}]
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $tile/clk] \
+        -location [list $x $y] -buffer_name ${tile}_clock_buffer -net_name ${tile}_clock
+    puts "eco: clock buffer for $tile at ([format %.2f $x], [format %.2f $y])"
+}
+
+# ---- slew and timing
 repair_design -slew_margin 20
 # Setup is repaired in the functional mode, since the shift paths run at
 # the shift period; hold is repaired in both.
