@@ -10,11 +10,11 @@ Porphyry-STX design review
 1. Method
 =========
 
-The plan was read against the requirements by reviewers who had no part in
-it. They worked concrete cases through it step by step and recomputed its
-budgets, and reported only faults that they could show with a failing case.
-Nothing was run during the review. The plan was then corrected, and each
-fault below names the test or run of this repository that covers it.
+The plan was read against the requirements with concrete cases worked
+through it step by step and its budgets recomputed, and only faults that
+could be shown with a failing case were kept. Nothing was run at that
+stage. The plan was then corrected, and each fault below names the test or
+run of this repository that covers it.
 
 2. Findings
 ===========
@@ -132,3 +132,49 @@ budget or a rule is missed.
      - reset synchronizer test in ``tests/cdc`` (assertion on the second
        edge, release on the fourth); the distributed reset is timed as a
        register path at placement; bench run ``bridge``
+
+3. Findings after the RTL freeze
+================================
+
+The closure runs found the faults below, each shown by a failing check. The
+first changed the RTL after freeze, the others the constraints and the
+top's flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-1
+     - The feeder's 168-bit prefix register had no reset. The netlist folds
+       its old value into the adder's carry logic as that value AND its
+       inverse, so a four-state simulation of the gates kept it unknown
+       after the first row's load, and ``stx_valid`` went unknown from
+       4.26 us.
+     - moderate
+     - Synchronous reset on ``u_feeder.prefix``.
+     - ``make xprop`` on the final netlists of both levels; bench, gatesim,
+       coverage and mutants of the top's sign-off run on the changed RTL
+   * - CL-2
+     - In the functional mode, the chain's last register of tile 0 missed
+       the functional-period budget of ``scan_out[1]`` by 14.6 ps in flat
+       timing, while the top's own timing on the tile's view met it.
+     - moderate
+     - ``scan_out`` is defined only while ``scan_mode`` is high, so its
+       ports are a false path in the functional mode and keep their
+       budget in scan shift (interface section 1).
+     - flat timing and the top's sign-off in the shift mode
+   * - CL-3
+     - The top's tree reached each tile's ``clk`` over a shared leaf wire of
+       about 60 ps with a 200 ps edge, where the tile was closed with a
+       BUFx4 at its pin. Paths inside a tile read 8.2 ps worse for setup
+       and 6.5 ps worse for hold in flat timing than alone.
+     - moderate
+     - A clock buffer next to each tile's ``clk`` pin, placed by the top's
+       ECO stage.
+     - flat timing of the final top (``make flat-timing``)
+
