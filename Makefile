@@ -6,7 +6,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-steps test model-test cases-check unit-tests turnaround \
-        bench function early top-early signoff signoff-tile signoff-top own-checks check-pins \
+        bench function early top-early ci-lanes signoff signoff-tile signoff-top own-checks check-pins \
         views clean
 
 all: test
@@ -49,6 +49,7 @@ function:
 include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/views.mk
 
 top-early: top-synth
 	signoff run signoff/stx_top.toml --early $(TOP_BUILD)/synth/1_synth.v \
@@ -78,33 +79,48 @@ FINAL_CHECKS  = TILE_BUILD=$(TILE_BUILD) TOP_BUILD=$(TOP_BUILD) \
                 IR_TILE_REPORT=$(SIGNOFF_OUT)/stx_tile/report.json \
                 IR_TOP_REPORT=$(SIGNOFF_OUT)/stx_top/report.json
 OWN_CHECKS = xprop scan-flush-tile scan-flush-top vt-tile vt-top \
-             floorplan-tile-routed floorplan-top flat-timing ir-sum
+             floorplan-tile-routed floorplan-top flat-timing
 
+# Each sign-off run takes the cores given; --record goes in SIGNOFF_FLAGS.
+SIGNOFF_FLAGS ?=
 signoff-tile:
-	signoff run signoff/stx_tile.toml -D build=$(TILE_BUILD) --out $(SIGNOFF_OUT)/stx_tile
+	signoff run signoff/stx_tile.toml -D build=$(TILE_BUILD) -j 4 $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_OUT)/stx_tile
 
 signoff-top:
-	signoff run signoff/stx_top.toml -D build=$(TOP_BUILD) -D tile=$(TILE_BUILD) \
-	    --out $(SIGNOFF_OUT)/stx_top
+	signoff run signoff/stx_top.toml -D build=$(TOP_BUILD) -D tile=$(TILE_BUILD) -j 8 \
+	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/stx_top
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS)
 
+# The two sign-off runs and the own checks run side by side; the drop sum
+# reads both sign-off reports.
 signoff:
 	$(MAKE) tile-final-views
 	$(MAKE) top-final
-	$(MAKE) -k signoff-tile signoff-top own-checks
+	$(MAKE) -k -j 3 signoff-tile signoff-top own-checks
+	$(MAKE) ir-sum $(FINAL_CHECKS)
 
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
 
-# One make target a step, in this order.
-CI_STEPS = model-test cases-check unit-tests turnaround xprop function \
-           tile-place tile-check vt-tile tile-early top-early check-pins
+# One make target a step. The lanes run side by side, each in its order:
+# the function group takes six threads and the flow lane four, and the top's
+# synthesis must follow the tile's placement, whose views it reads.
+CI_LANE_TESTS    = model-test cases-check unit-tests turnaround xprop
+CI_LANE_FUNCTION = function
+CI_LANE_FLOW     = tile-place tile-check vt-tile tile-early top-early check-pins
+CI_STEPS         = $(CI_LANE_TESTS) $(CI_LANE_FUNCTION) $(CI_LANE_FLOW)
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+ci-lanes:
+	@echo $(CI_LANE_TESTS)
+	@echo $(CI_LANE_FUNCTION)
+	@echo $(CI_LANE_FLOW)
 
 ci:
 	bash .ci/run
