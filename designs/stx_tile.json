@@ -34,7 +34,12 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=random"]
+    "plusargs": [
+      "+test=consecutive",
+      "+test=saturate +seed=4",
+      "+test=workload",
+      "+test=reset_fab +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/stx_model.py",
