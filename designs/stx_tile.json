@@ -38,7 +38,8 @@
       "+test=consecutive",
       "+test=saturate +seed=4",
       "+test=workload",
-      "+test=reset_fab +seed=9"
+      "+test=reset_fab +seed=9",
+      "+test=flat +cases=tests/cases/precision"
     ]
   },
   "spec": "doc/spec.rst",

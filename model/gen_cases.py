@@ -557,6 +557,156 @@ def case_ties():
     return case
 
 
+# ============================================================================
+# Precision case, played with +cases=tests/cases/precision
+# ============================================================================
+
+PRECISION_GROUND = 500
+FAR_PRIOR = 1 << 19
+PRODUCT_W = 55
+
+
+def carry_save(rows, width):
+    """Sum and carry words of the tile's 3:2 reduction of rows, no added ones."""
+    mask = (1 << width) - 1
+    while len(rows) > 2:
+        groups = len(rows) // 3
+        reduced = []
+        for g in range(groups):
+            a, b, c = rows[3 * g:3 * g + 3]
+            reduced += [a ^ b ^ c, (((a & b) | (a & c) | (b & c)) << 1) & mask]
+        rows = reduced + rows[3 * groups:]
+    return rows[0], rows[1]
+
+
+def product_carry(variance, count):
+    """Carry word of W*R as the tile's product tree leaves it."""
+    recip = model.COST_RECIPROCAL[count]
+    rows = [(variance << k) if recip >> k & 1 else 0 for k in range(16)]
+    if recip >> 16 & 1:
+        rows[0] |= variance << 16
+    return carry_save(rows, PRODUCT_W)[1]
+
+
+def walk_disparities(rng, count, mean, spread, accept):
+    """Disparities of count valid cells, moved a unit at a time until accept(N, SD, SQ)."""
+    while True:
+        values = [clamp_disparity(mean + rng.gauss(0, spread)) for _ in range(count)]
+        total, squares = sum(values), sum(d * d for d in values)
+        for _ in range(50000):
+            if accept(count, total, squares):
+                return values
+            r = rng.randrange(count)
+            moved = values[r] + rng.choice((-1, 1))
+            total += moved - values[r]
+            squares += moved * moved - values[r] * values[r]
+            values[r] = moved
+
+
+def near_step_above(count, total, squares):
+    # W*R just below a step of the term, W in [2^24, 2^25), SQ even
+    variance = count * squares - total * total
+    return (count == model.ROWS and squares % 2 == 0 and variance >> 24 == 1
+            and variance % (1 << 14) >= (1 << 14) - (1 << 8))
+
+
+def near_step_below(count, total, squares):
+    # W*R less than 2^10 above a step, reached through carry bit 10
+    variance = count * squares - total * total
+    product = variance * model.COST_RECIPROCAL[count]
+    return (variance > 0 and product % (1 << model.OBJECT_SHIFT) < 1 << 10
+            and product_carry(variance, count) >> 10 & 1)
+
+
+def race_column(rng, disparities, margin):
+    """Ground class 0 against object class 1 over all rows; class 1 costs margin more."""
+    cells = []
+    for d in disparities:
+        scores = [31] * model.CLASSES
+        scores[0], scores[1] = rng.randint(0, 3), rng.randint(0, 3)
+        valid = d is not None
+        cells.append(model.pack_cell(d if valid else rng.randrange(2048), valid, scores))
+    whole = model.prefix_column(cells, [PRECISION_GROUND] * model.ROWS)[-1]
+    data = model.data_cost(whole, model.DEFAULT_CLASS_KIND)
+    object_prior = max(0, data[0] - data[1] + margin)
+    priors = [FAR_PRIOR] * model.CLASSES
+    priors[0] = object_prior + data[1] - data[0] - margin
+    priors[1] = object_prior
+    settings = model.Settings(256, model.DEFAULT_CLASS_KIND, tuple(priors),
+                              ((MAX_TRANS,) * 3,) * 3)
+    return cells, settings
+
+
+def sky_column(split, level, step):
+    """Sky class 5 on rows 0 to split-1 and object class 1 above, both from cost level."""
+    cells = []
+    for r in range(model.ROWS):
+        scores = [31] * model.CLASSES
+        scores[5], scores[1] = (0, 8) if r < split else (8, 0)
+        cells.append(model.pack_cell(0, 1, scores))
+    trans = [[MAX_TRANS] * 3 for _ in range(3)]
+    trans[model.KIND_SKY][model.KIND_SKY] = step
+    trans[model.KIND_OBJECT][model.KIND_OBJECT] = step
+    trans[model.KIND_SKY][model.KIND_OBJECT] = 2 * step
+    priors = [FAR_PRIOR] * model.CLASSES
+    priors[1] = priors[5] = level
+    return cells, model.Settings(256, model.DEFAULT_CLASS_KIND, tuple(priors),
+                                 tuple(tuple(row) for row in trans))
+
+
+def case_precision():
+    rng = random.Random(0x5709)
+    case = Case([PRECISION_GROUND] * model.ROWS)
+
+    # The whole column is one segment of either class, and the object term
+    # decides it by one unit. Column 0 wins with the object class, so a term
+    # one too high gives ground; column 1 loses on the tie rule, so a term
+    # one too low gives the object.
+    above = walk_disparities(rng, model.ROWS, 400, 19.5, near_step_above)
+    case.columns.append(race_column(rng, above, -1))
+    below = walk_disparities(rng, 200, 600, 30, near_step_below)
+    valid = [True] * len(below) + [False] * (model.ROWS - len(below))
+    rng.shuffle(valid)
+    values = iter(below)
+    case.columns.append(race_column(rng, [next(values) if v else None for v in valid], 0))
+
+    # Sky segment on rows 0 to 72, so that row 72 ends it in the bypass rows
+    # on the tile of its start row. Its cost stays between 1024 and 2047, and
+    # the one-row candidate from the write bypass loses by the sky-to-sky
+    # transition.
+    split, level, step = 73, 1100, 5
+    case.columns.append(sky_column(split, level, step))
+
+    # a unit either way on the deciding candidate must show
+    checks = [(0, (0, model.ROWS - 1, 1), 1), (1, (0, model.ROWS - 1, 1), -1),
+              (2, (split - 1, split - 1, 5), -step - 1)]
+    solutions = []
+    for index, pick, offset in checks:
+        cells, settings = case.columns[index]
+        prefix = model.prefix_column(cells, case.ground)
+        solution = model.solve_column(prefix, settings)
+        words = model.stixel_words(model.backtrack(solution.records), index)
+        if len(words) != (2 if index == 2 else 1):
+            raise RuntimeError(f"precision: column {index} gives {len(words)} stixels")
+        moved = solve_shifted(prefix, settings, pick, offset, solution)
+        if model.stixel_words(model.backtrack(moved), index) == words:
+            raise RuntimeError(f"precision: column {index} does not change with candidate "
+                               f"{pick} moved by {offset}")
+        solutions.append(solution)
+    sky = [costs[5] for costs in solutions[2].cost[:split]]
+    if not all(1024 <= cost < 2048 for cost in sky):
+        raise RuntimeError("precision: sky costs leave 1024 to 2047")
+
+    steps = []
+    for cells, _ in case.columns[:2]:
+        whole = model.prefix_column(cells, case.ground)[-1]
+        product = model.signed_variance(whole) * model.COST_RECIPROCAL[whole.N]
+        steps.append(product % (1 << model.OBJECT_SHIFT))
+    case.report = (f"W R from the next step {steps[0] - (1 << model.OBJECT_SHIFT)} and "
+                   f"+{steps[1]}; sky costs {min(sky)} to {max(sky)}")
+    return case
+
+
 CASES = {
     "random": case_random,
     "consecutive": case_consecutive,
@@ -566,6 +716,7 @@ CASES = {
     "workload": case_workload,
     "height1": case_height1,
     "ties": case_ties,
+    "precision/flat": case_precision,
 }
 
 
@@ -621,10 +772,10 @@ def main():
                     handle.write(text)
             status = "written"
         meta = parse_hex(files["meta.hex"], 32)
-        print(f"{name:12s} columns {meta[0]:2d}  stixels {meta[1]:4d}  "
+        print(f"{name:14s} columns {meta[0]:2d}  stixels {meta[1]:4d}  "
               f"{size / 1024:6.1f} KB  {time.time() - started:5.2f} s  {status}")
         if case.report:
-            print(f"{'':12s} {case.report}")
+            print(f"{'':14s} {case.report}")
     return 1 if failed else 0
 
 
