@@ -49,7 +49,7 @@ function:
 include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
--include flow/views.mk
+include flow/views.mk
 
 top-early: top-synth
 	signoff run signoff/stx_top.toml --early $(TOP_BUILD)/synth/1_synth.v \
@@ -100,7 +100,7 @@ signoff:
 	$(MAKE) tile-final-views
 	$(MAKE) top-final
 	$(MAKE) -k -j 3 signoff-tile signoff-top own-checks
-	$(MAKE) ir-sum $(FINAL_CHECKS)
+	$(MAKE) -k ir-sum views views-check $(FINAL_CHECKS)
 
 # ==========================================================================
 # Continuous integration

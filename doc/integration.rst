@@ -10,59 +10,361 @@ Porphyry-STX integration notes
 1. Block
 ========
 
-``stx_top`` is a hard macro with every signal pin on its south edge, in the
-order of ``flow/pin_order.txt``, which follows the neighbouring
-vision-interconnect port. It is fed on its M9 straps and routes signals up
-to M7. It holds ten SRAM macros and eight placed copies of ``stx_tile``.
+``stx_top`` is delivered as a hard macro of 383.616 by 307.020 um. It holds
+ten SRAM macros and eight placed copies of the tile ``stx_tile``. Every
+signal pin is on M5 on the south edge, west to east in the order of
+``flow/pin_order.txt``, which follows the neighbouring vision-interconnect
+port. The block routes its signals on M2 to M7 and is fed through its M8 and
+M9 supply straps, which are its VDD and VSS pins. The chip may route over
+the block on M8 and M9 between the straps.
+
+Figures in this document name the run that made them. The runs are listed
+in the table of implementation runs (section 1 of "Porphyry-STX runs").
+Setup figures are at SS (0.63 V, 100 C) and hold figures at FF.
 
 2. Hand-off views
 =================
 
-The views below are built by ``make`` from a clean checkout. None of them is
-kept in the repository.
+2.1 Views
+---------
 
-==================  ==============================================
-View                Made by
-==================  ==============================================
-GDS                 ``make tile-final`` and the top's final stage
-LEF abstract        ``flow/stx_tile/views.tcl`` and the top's views
-Liberty             one corner a session, from an SDC without a
-                    driving cell
-netlist             written from the final database
-SPEF                extracted by the sign-off run
-SDC                 ``constraints/stx_top.func.sdc`` and
-                    ``constraints/stx_top.shift.sdc``
-==================  ==============================================
+``make views`` builds every view from the final databases of both levels
+(``$(TOP_BUILD)/final`` and ``$(TILE_BUILD)/final``, with the tile's Liberty
+views from ``$(TILE_BUILD)/views``) into one folder, ``build/views`` unless
+``VIEWS_OUT`` names another. Work files and logs go to ``$(VIEWS_OUT)_work``.
+No view is kept in the repository. The views are listed in the table below.
 
-3. Clocks and resets
-====================
+========================  =====================================================
+File                      Content
+========================  =====================================================
+``stx_top.gds``           the top with the tile layout merged in, as sign-off
+                          judges it (the top's final stream, copied); the SRAM
+                          cells are empty, since the kit has no SRAM layout
+``stx_top.lef``           abstract: outline, 324 signal pins, VDD and VSS on
+                          M8 and M9, obstructions on M1 to M7
+``stx_top_slow.lib``      timing model at SS, functional mode
+``stx_top_typical.lib``   timing model at TT, functional mode
+``stx_top_fast.lib``      timing model at FF, functional mode
+``stx_top.v``             final netlist of the top, with scan; it instantiates
+                          ``stx_tile`` eight times
+``stx_tile.v``            final netlist of the tile, with scan
+``stx_top_slow.spef``     top parasitics, for the SS timing corner
+``stx_top_fast.spef``     top parasitics, for the FF timing corner
+``stx_tile_slow.spef``    tile parasitics, for the SS timing corner
+``stx_tile_fast.spef``    tile parasitics, for the FF timing corner
+``stx_top.func.sdc``      functional-mode constraints, standalone
+``stx_top.shift.sdc``     scan-shift constraints, standalone
+========================  =====================================================
 
-``comp_clk`` (833 ps) and ``fab_clk`` (1,666 ps) are asynchronous and must
-come from unrelated sources or be declared asynchronous at the chip level.
-Both resets are asynchronous, active low and independent. Each must be held
-low for at least 24 fabric cycles (40 ns). The sender of the column stream
-must clear its credit count while ``comp_rst_n`` is low.
+Each Liberty corner is written by ``write_timing_model`` in an OpenROAD
+session of its own, because with several corners loaded every view gets
+the slow delays. The model is written from the functional SDC with the
+port driver kept off the clock ports, since the command would count a
+clock port's driving cell into every arc. The SRAMs have a typical view
+only, which stands in at every corner (section 9).
 
-4. Timing at the boundary
-=========================
+Two properties of the Liberty views must be allowed for at the chip
+level. The command leaves the derates of the constraints out, so the
+views carry no on-chip variation. Each output has one clock-to-output arc,
+the late one, which serves hold as well as setup, so a view is optimistic
+for hold at the block's outputs. Section 2.3 gives the size of both.
 
-The block's port budgets are those of the specification: column stream
-input 375 ps and credit output 330 ps on ``comp_clk``, stixel stream output
-750 ps and AHB-Lite input 910 ps and output 830 ps on ``fab_clk``, and 40%
-of the clock period for ``stx_ready`` and the scan ports. Inputs are timed
-with a BUFx4 driver and outputs with a 4 fF load. Port delays count from
-the mean clock arrival at the port registers.
+The kit has one extraction rule set. Each level is extracted once from its
+final database, and the file is written under the names of both timing
+corners, which is how the flat timing script takes them::
 
-5. Test
+   python3 scripts/flat_timing.py --out FOLDER \
+       --top-netlist build/views/stx_top.v --top-spef 'build/views/stx_top_{corner}.spef' \
+       --tile-netlist build/views/stx_tile.v --tile-spef 'build/views/stx_tile_{corner}.spef'
+
+Each tile copy takes the tile's SPEF with ``read_spef -path u_tileN``.
+
+2.2 Constraints
+---------------
+
+The project's constraints are written for its own flow:
+``constraints/stx_top.func.sdc`` and ``constraints/stx_top.shift.sdc`` set
+a mode variable and source ``constraints/stx_top.common.tcl``, which counts
+the port delays from a procedure of the sign-off tool's SDC library. The two standalone
+files are generated from them by ``scripts/expand_sdc.tcl``, which runs the
+sourced files with every SDC command recorded and every branch, loop and
+variable resolved. Each file contains plain SDC commands and no ``source``,
+procedure or variable, and its banner names the generator. Times are in ps
+and loads in fF.
+
+The port delays count from the clock arrival at one register clock pin, the
+one nearest the mean arrival of the clock's registers at every corner
+(``-reference_pin``). That pin is chosen on the final netlist by the
+original constraints in an OpenSTA session, so the standalone files belong
+to the netlist they were generated with and must be regenerated with it.
+
+2.3 Read-back checks
+--------------------
+
+``make views-check`` reads every view back as the chip would, and
+``make views-test`` shows that each check fails on a spoilt view and passes
+on the good one (``tests/views/run.sh``). The checks are listed in the
+table below.
+
+==============  ===============================================================
+Check           What is read and compared
+==============  ===============================================================
+link            the top netlist links in OpenROAD on the ASAP7 technology and
+                cell LEFs, the SRAM LEFs and the tile abstract, with eight tile
+                copies; the top abstract links as a macro in a wrapper of the
+                netlist's ports with no pin open; its pins and directions match
+                the netlist's ports, VDD and VSS have pins on M8 and M9, and the
+                obstructions cover M1 to M7 and nothing above
+pins            ``scripts/check_pins.py`` reads the abstract with the
+                technology LEF and checks the south-edge order against
+                ``flow/pin_order.txt``
+sdc             each standalone file reads alone in OpenSTA on the final
+                netlist and SPEF (SS and FF) without a warning, and gives the
+                same worst slack as the sourced original within 0.1 ps, by
+                corner, path group and port
+liberty         each Liberty view loads in OpenSTA and times the boundary of
+                the top, port by port, within 2 ps of the final netlist with
+                its SPEF at the same corner, timed without derates; the
+                distance from the sign-off figures (with derates) is printed
+==============  ===============================================================
+
+For the Liberty check both sides get the same port constraints: the
+functional clocks and uncertainty, a BUFx4 driver on the data inputs,
+4 fF on the outputs and port delays of 0 against the clock at its port, so
+that each figure is the block's own share of the port path. The view's
+setup and hold constraints on inputs are scalars taken at the slew of that
+driver, so they do not follow a slower input edge, and its output delays
+come from tables of seven loads. A faithful view therefore stays within
+2 ps of the netlist, which is far below any port budget.
+
+The views were built and read back on the top of run P3 with the newer
+tile of run T4. The standalone constraints gave the worst slack of the
+sourced originals at SS and FF with no difference in any path group or
+port, for example +10.9 ps of setup at SS and +0.8 ps of hold at FF in
+functional mode. The Liberty views differed from the netlist as shown in
+the table below, where a positive figure means that the view shows more
+slack than the netlist (the largest difference over the ports of each
+kind).
+
+======  =============  =====  ==============  ==================
+Corner  Port check     Ports  View less       View less
+                              netlist (ps)    sign-off (ps)
+======  =============  =====  ==============  ==================
+SS      input setup    139    -1.6            +32.2
+SS      input hold     139    +1.7            +34.4
+SS      output setup   100    +0.3            +29.8
+SS      output hold    100    +15.4           +43.9
+TT      input setup    139    -1.1            +24.7
+TT      input hold     139    +1.1            +26.4
+TT      output setup   100    +0.3            +22.9
+TT      output hold    100    +11.6           +33.7
+FF      input setup    139    -0.8            +20.6
+FF      input hold     139    +0.8            +22.4
+FF      output setup   100    +0.3            +19.1
+FF      output hold    100    +9.1            +27.6
+======  =============  =====  ==============  ==================
+
+Only output hold is outside the tolerance, so the check fails at every
+corner. Against the sign-off figures every kind of port check is
+optimistic, by the derates and, for output hold, by the late arc. Until
+the views carry derates and an early clock-to-output arc, the chip must
+keep, on each port path of ``stx_top``, a margin of at least the last
+column for its kind and corner, or time the block from its netlists and
+SPEF (section 2.1).
+
+3. Clocks
+=========
+
+The two clocks are asynchronous to each other and must come from unrelated
+sources or be declared asynchronous at the chip level. The block's
+crossings are synchronized inside it. The clocks are given in the table
+below.
+
+=============  ==================  =================  ===================
+Clock          Functional period   Scan shift period  Setup uncertainty
+=============  ==================  =================  ===================
+``comp_clk``   833 ps (1.2 GHz)    5,000 ps           25 ps
+``fab_clk``    1,666 ps (600 MHz)  5,000 ps           50 ps
+=============  ==================  =================  ===================
+
+The hold uncertainty is 8 ps on both clocks. Both clock trees are built
+inside the block, so the chip sees the insertion delay of each clock
+port. In run P3 the mean arrival at the compute registers was 556.4 ps at
+SS at the clock-tree stage, with the tiles' clock pins at 288.8 to 351.2 ps
+and the SRAM clock pins at 593.8 to 686.7 ps. Sign-off of that layout (run
+S8) reported a clock skew of 108.9 ps and a latency of 460.6 ps. The
+Liberty views give each clock port its minimum and maximum insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+4. Resets
+=========
+
+``comp_rst_n`` and ``fab_rst_n`` are asynchronous, active low and
+independent. They may be asserted at any time and in any order. Each is
+taken into a two-flop synchronizer and then two plain flops, so that a
+reset acts from the second clock edge after the pin falls and is released
+on the fourth edge after it rises.
+
+Each reset must be held low for at least 24 fabric cycles (40 ns, 48
+compute cycles). This covers the reset pipeline, the other domain's flag
+synchronizer and one return trip through the register bridge. An AHB
+access taken in the first fabric cycle after ``comp_rst_n`` rises ends with
+ERROR, since the compute reset flag clears in the fabric domain at most 4
+compute cycles plus 3 fabric cycles after the pin rises.
+
+The reset pins are timed by a bound of 833 ps from the pin to every
+register it reaches, with no hold or removal check. In scan mode
+(``scan_mode`` high) the pins reach the registers directly, past the
+synchronizers, and must then be held steady while the chains shift.
+
+5. Column stream credits
+========================
+
+The column stream is credit based. The sender may present one beat
+(``col_valid`` high for one cycle) for each credit it holds, and gains one
+credit for each cycle in which ``col_credit`` is high. The block buffers 8
+beats. After the compute reset is released it returns 8 credits in 8
+consecutive cycles, and then one for each beat that it has taken out of its
+buffer.
+
+The sender must clear its credit count while ``comp_rst_n`` is low and send
+only on credits returned after the reset. The block ignores ``col_valid``
+during the compute reset, and after it discards beats, returning their
+credits, until a beat with ``col_sof``. A beat that arrives while the
+buffer is full is dropped and sets STATUS.OVERFLOW.
+
+6. Port budgets
+===============
+
+The budgets are the external delays of the standalone SDC, counted from the
+clock arrival at the reference register (section 2.2). An input budget is
+the time after the clock edge that the chip takes before the data reaches
+the pin, and an output budget is the time that the chip needs after the
+pin, before the capturing edge. Every minimum delay is 0. Inputs are timed
+with a BUFx4_ASAP7_75t_R driver and outputs with a 4 fF load. The budgets
+by interface are given in the table below.
+
+=====================  ==========================================  =========  ==============  ==========
+Interface              Ports                                       Clock      Functional      Scan shift
+=====================  ==========================================  =========  ==============  ==========
+column stream in       ``col_valid``, ``col_sof``, ``col_eoc``,    comp_clk   375 ps          2,000 ps
+                       ``col_data``
+column credit out      ``col_credit``                              comp_clk   330 ps          2,000 ps
+stixel stream out      ``stx_valid``, ``stx_data``                 fab_clk    750 ps          2,000 ps
+stixel ready in        ``stx_ready``                               fab_clk    666.4 ps        2,000 ps
+AHB-Lite in            ``ahb_hsel``, ``ahb_haddr``,                fab_clk    910 ps          2,000 ps
+                       ``ahb_htrans``, ``ahb_hwrite``,
+                       ``ahb_hsize``, ``ahb_hwdata``,
+                       ``ahb_hready``
+AHB-Lite out           ``ahb_hreadyout``, ``ahb_hresp``,           fab_clk    830 ps          2,000 ps
+                       ``ahb_hrdata``
+scan in, chains 0-15   ``scan_in[15:0]``, ``scan_en``,             comp_clk   333.2 ps        2,000 ps
+                       ``scan_mode``
+scan out, chains 0-15  ``scan_out[15:0]``                          comp_clk   false path      2,000 ps
+scan in, chain 16      ``scan_in[16]``                             fab_clk    666.4 ps        2,000 ps
+scan out, chain 16     ``scan_out[16]``                            fab_clk    false path      2,000 ps
+=====================  ==========================================  =========  ==============  ==========
+
+Budgets that the specification does not name keep 40% of their clock
+period. In functional mode every ``scan_out`` port is a false path:
+``scan_out`` is defined only while ``scan_mode`` is high, and the tester
+samples it only in scan shift, so no capture of these ports exists in that
+mode. In functional mode ``scan_en`` and ``scan_mode`` are held at 0 by case
+analysis.
+
+7. Test
 =======
 
-Scan is full, with 17 chains: 16 on ``comp_clk``, each through one of the
-two chains of a tile, and one on ``fab_clk``. ``scan_mode`` high bypasses
-the reset synchronizers and holds every SRAM disabled, and ``scan_en`` high
-shifts. Shift runs at 200 MHz on both clocks.
+Scan is full at both levels, with SDFH scan flops everywhere except the
+four asynchronous flops of the two reset synchronizers. The chains are
+given in the table below (scan flush of the final netlist of run P3,
+3,600 shift cycles, no bit wrong).
 
-6. Power
+==========  =========  =======================================  ==============
+Chains      Clock      Path                                     Length (flops)
+==========  =========  =======================================  ==============
+0 to 15     comp_clk   ``scan_in[n]``, top flops, then scan     3,567 to 3,584
+                       input ``n mod 2`` of tile ``n/2``,
+                       whose chain ends at ``scan_out[n]``
+16          fab_clk    ``scan_in[16]`` to ``scan_out[16]``      207
+==========  =========  =======================================  ==============
+
+Each tile chain holds 2,839 flops. A chain passes its input unchanged: SDFH
+shifts through QN, and an inverter or buffer at the end of each chain
+restores the polarity. Chains stay within one clock domain, so no lockup
+latch is needed.
+
+Shift runs at 200 MHz on both clocks, with ``scan_mode`` and ``scan_en``
+high. ``scan_mode`` high bypasses the reset synchronizers and holds every
+SRAM enable low. Capture is with ``scan_en`` low and ``scan_mode`` high.
+The clock gates are ICGx1 cells whose SE input is ``scan_en``.
+
+8. Power
 ========
 
-For IR analysis each SRAM macro draws 1.5 mW. The static drop budget of 2%
-is split into 1.5% for the top and 0.5% for each tile.
+The block is fed on its M9 straps from bumps of 16 um on a grid of 38.88
+by 43.2 um, VDD and VSS in a checkerboard (``flow/stx_top/power_sources.py``).
+Each bump's pad joins every M9 strap of its net that lies wholly under it,
+along the whole 16 um that it covers. The M8 and M9 straps are 1.6 um wide,
+and each net repeats every 6.48 um on both layers.
+
+The static drop budget of 2% of the supply is split between the levels,
+since the two add. The measured drops are given in the table below.
+
+=========  ======  ==========================================  =========
+Level      Share   Measured                                    Run
+=========  ======  ==========================================  =========
+top        1.5%    VDD 1.19% (8.35 mV), VSS 1.41% (9.89 mV),   S9
+                   both at the queue register file
+tile       0.5%    VDD 0.385%, VSS 0.281%                      S7
+sum        2%      VDD 1.58%, VSS 1.69%                        S9 and S7
+=========  ======  ==========================================  =========
+
+The sum adds the worst figure of each level by rail, so it bounds the
+drop at any point (``make ir-sum`` on the reports of runs S9 and S7). The
+tile's worst point need not lie under the top's. The top of run P3 holds
+the tile of run T3, whose drop was 0.38% (run S4), so the sum will be
+taken again on the final top.
+
+The top's drop was computed with each SRAM macro drawing 1.5 mW. The power
+of the top at sign-off was 183.3 mW (run S8).
+
+9. Estimates
+============
+
+The SRAMs have a typical Liberty view only, which stands in at SS and FF
+under a derate of 10%, twice the derate of the cells. Every figure that
+includes an SRAM arc is therefore an estimate: the slack of paths to and
+from the SRAMs at SS and FF, the arcs of the SS and FF Liberty views that
+pass through an SRAM, the power (183.3 mW, run S8) and the drop at the
+SRAMs (run S9, with 1.5 mW assumed for each macro).
+
+10. Open items and limits of the checks
+=======================================
+
+The items below are open or were not checked.
+
+- The GDS is a copy of the top's final stream and was not read back. DRC
+  was last run on the layout of run P2 (run S5), and LVS passes on run P3
+  (run S10).
+- The Liberty views model functional mode only. Scan shift is timed from
+  the netlist, the SPEF and ``stx_top.shift.sdc``, and the scan ports carry
+  no arcs in the views.
+- The reset ports are not compared between the Liberty views and the
+  netlist.
+- The Liberty views' input constraints do not follow the input slew
+  (section 2.3). Flat timing of both levels on run P3 found setup of
+  -14.6 ps from a tile to ``scan_out[1]`` and -4.8 ps inside a tile, which
+  the tile's own view does not show. The first is now a false path in
+  functional mode.
+- The Liberty check fails on output hold (section 2.3).
+- The views have not yet been built from the final databases of the
+  signed-off top. Every figure of section 2.3 comes from the P3 top with
+  the T4 tile, which is newer than the tile that P3 was built on.
+- Flat timing read the SPEF views by the names above in one session only
+  (functional mode at SS, P3 top with the T4 tile), which passed its
+  annotation and constraint checks with setup of +0.2 ps inside
+  ``u_tile4``. The other modes and corners were not run on the views. The
+  standalone constraints were compared at SS and FF, not at TT.
+- The abstract carries no antenna data.
+- The top is not signed off: 15 pins were over the slew limit in run S8.

@@ -6,9 +6,12 @@
 of the die, in exactly the order of the pin-order file, west to east.
 
     python3 scripts/check_pins.py build/stx_top/5_place.odb flow/pin_order.txt
+    python3 scripts/check_pins.py --tech TECH.lef build/views/stx_top.lef flow/pin_order.txt
 
-The script runs itself again under `openroad -python` when the odb module is
-missing. It exits 0 only when the check passes.
+A LEF abstract is read with the technology LEF into a database of its own,
+and its pins are checked against the macro's outline. The script runs
+itself again under `openroad -python` when the odb module is missing. It
+exits 0 only when the check passes.
 """
 
 import os
@@ -53,6 +56,32 @@ def placed_pins(path):
     return pins, (die.xMin(), die.yMin(), die.xMax(), die.yMax())
 
 
+def abstract_pins(path, tech):
+    import odb
+
+    for name in (path, tech):
+        if not name or not os.path.isfile(name):
+            raise RuntimeError(f"{name or 'the technology LEF'}: no such file")
+    database = odb.dbDatabase.create()
+    odb.read_lef(database, tech)
+    library = odb.read_lef(database, path)
+    masters = list(library.getMasters()) if library is not None else []
+    if len(masters) != 1:
+        raise RuntimeError(f"{path}: {len(masters)} macros, one expected")
+    master = masters[0]
+
+    pins = {}
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        shapes = []
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                shapes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        pins[mterm.getName()] = shapes
+    return pins, (0, 0, master.getWidth(), master.getHeight())
+
+
 def edge_of(shape, die):
     x_min, y_min, x_max, y_max = shape
     if y_min == die[1]:
@@ -66,7 +95,7 @@ def edge_of(shape, die):
     return "inside"
 
 
-def check(database, order_file):
+def check(database, order_file, tech=None):
     faults = []
     order = read_order(order_file)
     if not order:
@@ -77,7 +106,10 @@ def check(database, order_file):
             faults.append(f"{order_file}: {name} listed twice")
         seen.add(name)
 
-    pins, die = placed_pins(database)
+    if database.endswith(".lef"):
+        pins, die = abstract_pins(database, tech)
+    else:
+        pins, die = placed_pins(database)
     for name in sorted(set(order) - set(pins)):
         faults.append(f"{name}: in the pin-order file but not a port")
     for name in sorted(set(pins) - set(order)):
@@ -110,11 +142,14 @@ def check(database, order_file):
 
 
 def main(arguments):
+    tech = None
+    if arguments[:1] == ["--tech"] and len(arguments) > 1:
+        tech, arguments = arguments[1], arguments[2:]
     if len(arguments) != 2:
         print(__doc__.strip(), file=sys.stderr)
         return 2
     database, order_file = arguments
-    faults, count = check(database, order_file)
+    faults, count = check(database, order_file, tech)
     for fault in faults:
         print(f"check_pins: FAIL {fault}")
     if faults:
