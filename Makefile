@@ -94,13 +94,13 @@ signoff-top:
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS)
 
-# The two sign-off runs and the own checks run side by side; the drop sum
-# reads both sign-off reports.
+# The two sign-off runs, the own checks and the views are made side by
+# side; the drop sum reads both sign-off reports.
 signoff:
 	$(MAKE) tile-final-views
 	$(MAKE) top-final
-	$(MAKE) -k -j 3 signoff-tile signoff-top own-checks
-	$(MAKE) -k ir-sum views views-check $(FINAL_CHECKS)
+	$(MAKE) -k -j 4 signoff-tile signoff-top own-checks views
+	$(MAKE) -k ir-sum views-check $(FINAL_CHECKS)
 
 # ==========================================================================
 # Continuous integration
