@@ -99,8 +99,10 @@ own-checks:
 signoff:
 	$(MAKE) tile-final-views
 	$(MAKE) top-final
-	$(MAKE) -k -j 4 signoff-tile signoff-top own-checks views
-	$(MAKE) -k ir-sum views-check $(FINAL_CHECKS)
+	status=0; \
+	$(MAKE) -k -j 4 signoff-tile signoff-top own-checks views || status=1; \
+	$(MAKE) -k ir-sum views-check $(FINAL_CHECKS) || status=1; \
+	exit $$status
 
 # ==========================================================================
 # Continuous integration
