@@ -314,20 +314,20 @@ since the two add. The measured drops are given in the table below.
 =========  ======  ==========================================  =========
 Level      Share   Measured                                    Run
 =========  ======  ==========================================  =========
-top        1.5%    VDD 1.19% (8.35 mV), VSS 1.41% (9.89 mV),   S9
-                   both at the queue register file
-tile       0.5%    VDD 0.385%, VSS 0.281%                      S7
-sum        2%      VDD 1.58%, VSS 1.69%                        S9 and S7
+top        1.5%    VDD 1.17% (8.2 mV), VSS 1.51% (10.6 mV at   S12
+                   ``u_tile7``)
+tile       0.5%    VDD 0.41% (2.9 mV), VSS 0.30%               S12
+sum        2%      VDD 1.59%, VSS 1.80%                        S12
 =========  ======  ==========================================  =========
 
 The sum adds the worst figure of each level by rail, so it bounds the
-drop at any point (``make ir-sum`` on the reports of runs S9 and S7). The
-tile's worst point need not lie under the top's. The top of run P3 holds
-the tile of run T3, whose drop was 0.38% (run S4), so the sum will be
-taken again on the final top.
+drop at any point (``make ir-sum`` on the reports of run S12). The tile's
+worst point need not lie under the top's. The top's VSS drop is 0.008
+points over its share, so ``make ir-sum`` fails although the sum is within
+2%.
 
 The top's drop was computed with each SRAM macro drawing 1.5 mW. The power
-of the top at sign-off was 183.3 mW (run S8).
+of the top at sign-off was 192.0 mW (run S12).
 
 9. Estimates
 ============
@@ -336,35 +336,32 @@ The SRAMs have a typical Liberty view only, which stands in at SS and FF
 under a derate of 10%, twice the derate of the cells. Every figure that
 includes an SRAM arc is therefore an estimate: the slack of paths to and
 from the SRAMs at SS and FF, the arcs of the SS and FF Liberty views that
-pass through an SRAM, the power (183.3 mW, run S8) and the drop at the
-SRAMs (run S9, with 1.5 mW assumed for each macro).
+pass through an SRAM, the power (192.0 mW, run S12) and the drop at the
+SRAMs (run S12, with 1.5 mW assumed for each macro).
 
 10. Open items and limits of the checks
 =======================================
 
 The items below are open or were not checked.
 
-- The GDS is a copy of the top's final stream and was not read back. DRC
-  was last run on the layout of run P2 (run S5), and LVS passes on run P3
-  (run S10).
+- The GDS is a copy of the top's final stream and was not read back here.
+  DRC and LVS pass on the final GDS of run P4 (run S12).
 - The Liberty views model functional mode only. Scan shift is timed from
   the netlist, the SPEF and ``stx_top.shift.sdc``, and the scan ports carry
   no arcs in the views.
 - The reset ports are not compared between the Liberty views and the
   netlist.
-- The Liberty views' input constraints do not follow the input slew
-  (section 2.3). Flat timing of both levels on run P3 found setup of
-  -14.6 ps from a tile to ``scan_out[1]`` and -4.8 ps inside a tile, which
-  the tile's own view does not show. The first is now a false path in
-  functional mode.
+- The Liberty views carry no derate and their input constraints do not
+  follow the input slew (section 2.3), and the tile's views set no slew
+  limit on their inputs. Flat timing of run P4 found -76.1 ps into a tile
+  where a top net reaches a tile pin with an 850 ps edge, which the top's
+  own timing on the tile's view does not show.
 - The Liberty check fails on output hold (section 2.3).
-- The views have not yet been built from the final databases of the
-  signed-off top. Every figure of section 2.3 comes from the P3 top with
-  the T4 tile, which is newer than the tile that P3 was built on.
-- Flat timing read the SPEF views by the names above in one session only
-  (functional mode at SS, P3 top with the T4 tile), which passed its
-  annotation and constraint checks with setup of +0.2 ps inside
-  ``u_tile4``. The other modes and corners were not run on the views. The
-  standalone constraints were compared at SS and FF, not at TT.
+- Every figure of section 2.3 comes from the views of run P3 with the tile
+  of run T4; the views of run P4 were built in S12 and read back by
+  ``make views-check``.
+- The standalone constraints were compared at SS and FF, not at TT.
 - The abstract carries no antenna data.
-- The top is not signed off: 15 pins were over the slew limit in run S8.
+- The top is not signed off (run S12): setup misses by 33.5 ps on two
+  paths from a prefix SRAM to the hub, one pin is over the slew limit
+  (376 ps), and the VSS drop is 1.508% against the top's 1.5% share.

@@ -202,6 +202,47 @@ give.
      - --
      - --
 
+   * - T5
+     - stx_tile
+     - ECO stage, final and views remade by the chain from T3's route stage: identical to T4
+     - +8.3 (func, extracted)
+     - 0
+     - +7.7
+     - --
+     - 0 in sign-off's routing check
+     - 4,977
+     - 33,875
+   * - S11
+     - stx_tile
+     - full sign-off run of T5 with the new design bench runs: SIGNOFF PASS, 27 checks, recorded
+     - +8.3
+     - 0
+     - +7.7
+     - 0
+     - 0 (drc and lvs pass)
+     - 4,977
+     - --
+   * - P4
+     - stx_top
+     - rebuilt from synthesis on T5: prefix reset, slew margins 35%, ECO stage with tile clock buffers, threshold swaps
+     - -33.5 (func, after swaps; -91.6 routed, -74.0 after ECO)
+     - -39.9
+     - +4.2
+     - --
+     - 2,506 router markers after the ECO reroute, 0 in sign-off's routing check
+     - 10,292
+     - 76,895
+   * - S12
+     - both
+     - make -k signoff at 6a1cb4d: tile SIGNOFF PASS (recorded); top SIGNOFF FAIL on setup, VSS drop and the stale record row, open on slew (recorded)
+     - -33.5 (top), +8.3 (tile)
+     - -39.9
+     - +4.2 (top), +7.7 (tile)
+     - 0
+     - 0 (drc and lvs pass at both levels)
+     - 10,292 (top)
+     - --
+
 2. Records
 ==========
 
@@ -218,3 +259,4 @@ The runs that decided something have a record of their own:
 - ``stx_top_signoff.rst``: first full sign-off run of the top (run S5).
 - ``stx_tile_ir.rst``, section 5: the ECO reroute retried and its sign-off (runs T4, S6, S7).
 - ``stx_top_rebuild.rst``: the top rebuilt on the tile of run T3, with the new mesh and bump feed (runs P3, S8, S9, S10).
+- ``stx_closure.rst``: closure of both levels from one chain (runs T5, S11, P4, S12).
