@@ -32,7 +32,7 @@ TOP_TILE_TARGET ?= top-placeholder
 endif
 
 .PHONY: tile-views top-placeholder top-synth top-floorplan top-pdn top-scan top-place top-pins \
-        top-cts top-congestion top-route top-eco top-vt top-final
+        top-cts top-congestion top-route top-eco top-vt top-fix top-final
 
 tile-views:
 	@$(TOP_STAGE) $(TOP_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
@@ -145,10 +145,17 @@ top-vt: top-eco
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
 	    $(TOP_OPENROAD8) flow/stx_top/vt.tcl
 
-# ---- final database and GDS
-TOP_ROUTED ?= 7_vt.odb
+# ---- repeaters on long critical wires
+top-fix: top-vt
+	@$(TOP_STAGE) $(TOP_BUILD)/7_fix.odb $(TOP_BUILD)/logs/7_fix.log \
+	    $(TOP_BUILD)/7_vt.odb $(TOP_BUILD)/7_vt.spef flow/stx_top/fix.tcl flow/common/eco.tcl \
+	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
+	    $(TOP_OPENROAD8) flow/stx_top/fix.tcl
 
-top-final: top-vt
+# ---- final database and GDS
+TOP_ROUTED ?= 7_fix.odb
+
+top-final: top-fix
 	@$(TOP_STAGE) $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/logs/8_final.log \
 	    $(TOP_BUILD)/$(TOP_ROUTED) flow/stx_top/finish.tcl \
 	    $(TOP_VIEWS)/stx_tile.lef $(TOP_TILE_BUILD)/final/final.gds -- \

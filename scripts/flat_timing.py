@@ -166,7 +166,7 @@ def judge(scope, mode, corner, folder, log, status, seconds):
         result["failures"].append(f"exit status {status} without a recorded failure; see {log}")
     if not ended or any(failure.startswith(("input:", "view:", "tiles:")) for failure in result["failures"]):
         return result
-    for key in ("unannotated", "constraint_problems"):
+    for key in ("unannotated", "constraint_problems", "slew"):
         if key not in result["notes"]:
             result["failures"].append(f"no {key} record")
     for check in ("setup", "hold"):
@@ -225,6 +225,13 @@ def table(results, arguments):
             slack, copy = min(copies)
             change = "-" if before == "-" else f"{slack - float(before):9.1f}"
             lines.append(f"{result['mode']:6} {result['corner']:6} {check:6} {figure(before)} {figure(slack)} {change:>9}  {copy}")
+
+    lines.append("")
+    lines.append("Pins over their slew limit")
+    lines.append("")
+    for result in results:
+        over = result["notes"].get("slew", ["-"])[0]
+        lines.append(f"{result['scope']:6} {result['mode']:6} {result['corner']:6} {over:>9}")
 
     lines.append("")
     lines.append("Sessions")

@@ -341,6 +341,20 @@ foreach {check delay} {setup max hold min} {
 }
 
 # ==========================================================================
+# Slew
+# ==========================================================================
+
+# The tile's views set no slew limit on its inputs, so neither level's
+# own sign-off sees the edge that reaches a tile's first cells. Here every
+# pin is held to its cell's limit.
+set slew_over [sta::max_slew_violation_count]
+note slew $slew_over
+if {$slew_over > 0} {
+    report_check_types -max_slew -violators > $reports/slew.rpt
+    fail slew "$slew_over pins over their limit, see $reports/slew.rpt"
+}
+
+# ==========================================================================
 # Tile boundary
 # ==========================================================================
 

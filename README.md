@@ -126,7 +126,7 @@ time.
 | Target | Stage |
 |---|---|
 | `make tile-final-views` | tile from RTL to GDS (synthesis, floorplan, grid, scan, placement, clock tree, route, ECO, fill, stream) and its LEF and one Liberty view a corner |
-| `make top-final` | top from RTL to GDS on the tile's views (the same stages, with `top-cts`, `top-route`, the rerouting ECO stage `top-eco`, which also buffers each tile's clock pin, and the threshold-swap stage `top-vt`) |
+| `make top-final` | top from RTL to GDS on the tile's views (the same stages, with `top-cts`, `top-route`, the rerouting ECO stage `top-eco`, which also buffers each tile's clock pin, the threshold-swap stage `top-vt`, and `top-fix`, which splits long wires on near-critical paths and into the tiles' inputs) |
 | `make top-congestion` | the top's global route on the clock-tree database, the router's table and a congestion map |
 | `make signoff-tile`, `make signoff-top` | the full sign-off run of one level |
 | `make own-checks` | the project's own checks below, on the final databases |
@@ -142,7 +142,7 @@ Each was seen to fail once on a bad input, as the table notes.
 
 | Target | Check | Seen to fail on |
 |---|---|---|
-| `make flat-timing` | both levels in one `sta` session a corner and mode, each tile copy with the tile's SPEF; fails on negative slack, a missing input, unannotated nets or unconstrained endpoints | a missing SPEF, a stale tile SPEF, a period cut by 10% |
+| `make flat-timing` | both levels in one `sta` session a corner and mode, each tile copy with the tile's SPEF; fails on negative slack, a pin over its cell's slew limit, a missing input, unannotated nets or unconstrained endpoints | a missing SPEF, a stale tile SPEF, a period cut by 10%, the final netlists of run P4 (500 pins over their slew limit behind the tiles' inputs) |
 | `make xprop` | four-state reset simulation in Icarus: no control output unknown after reset (RTL, or netlists with `XPROP_NETLIST`) | the top's placed netlist before the AHB hold history was made resettable |
 | `make scan-flush-tile`, `scan-flush-top` | a pattern shifted through every chain of the netlist | a tile netlist with one flop turned to the falling edge |
 | `make vt-tile`, `vt-top` | SLVT share at most 25% of cells, each level and the whole block | the tile netlist with every LVT cell renamed to SLVT (100%) |
