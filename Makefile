@@ -6,7 +6,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-steps test model-test cases-check unit-tests turnaround \
-        bench function early top-early ci-lanes signoff signoff-tile signoff-top own-checks check-pins \
+        bench function early top-early ci-lanes signoff release signoff-tile signoff-top own-checks check-pins \
         views clean
 
 all: test
@@ -93,6 +93,14 @@ signoff-top:
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_CHECKS)
+
+# A release run applies the release bars to the databases that make
+# signoff judged. It compares its figures with runs/signoff.csv, which the
+# sign-off command writes only in a run without the bars, so make signoff
+# runs first with SIGNOFF_FLAGS=--record.
+RELEASE_OUT ?= build/signoff/release
+release:
+	$(MAKE) -k -j 2 signoff-tile signoff-top SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE_OUT)
 
 # The two sign-off runs, the own checks and the views are made side by
 # side; the drop sum reads both sign-off reports.
