@@ -137,31 +137,31 @@ driver, so they do not follow a slower input edge, and its output delays
 come from tables of seven loads. A faithful view therefore stays within
 2 ps of the netlist, which is far below any port budget.
 
-The views were built and read back on the top of run P3 with the newer
-tile of run T4. The standalone constraints gave the worst slack of the
-sourced originals at SS and FF with no difference in any path group or
-port, for example +10.9 ps of setup at SS and +0.8 ps of hold at FF in
-functional mode. The Liberty views differed from the netlist as shown in
-the table below, where a positive figure means that the view shows more
-slack than the netlist (the largest difference over the ports of each
-kind).
+The views of release 1.0 were built and read back in run S13 (the top of
+run P5, the tile of run T5). The standalone constraints gave the worst
+slack of the sourced originals at SS and FF with no difference in any path
+group or port (1,312 figures a mode), for example -12.5 ps of setup at SS
+and +4.2 ps of hold at FF in the functional mode. The Liberty views
+differed from the netlist as shown in the table below, where a positive
+figure means that the view shows more slack than the netlist (the largest
+difference over the ports of each kind).
 
 ======  =============  =====  ==============  ==================
 Corner  Port check     Ports  View less       View less
                               netlist (ps)    sign-off (ps)
 ======  =============  =====  ==============  ==================
-SS      input setup    139    -1.6            +32.2
-SS      input hold     139    +1.7            +34.4
-SS      output setup   100    +0.3            +29.8
-SS      output hold    100    +15.4           +43.9
-TT      input setup    139    -1.1            +24.7
-TT      input hold     139    +1.1            +26.4
-TT      output setup   100    +0.3            +22.9
-TT      output hold    100    +11.6           +33.7
-FF      input setup    139    -0.8            +20.6
-FF      input hold     139    +0.8            +22.4
-FF      output setup   100    +0.3            +19.1
-FF      output hold    100    +9.1            +27.6
+SS      input setup    139    -1.6            +34.3
+SS      input hold     139    +1.7            +36.4
+SS      output setup   100    +0.2            +31.3
+SS      output hold    100    +16.0           +46.1
+TT      input setup    139    -1.1            +26.8
+TT      input hold     139    +1.1            +28.4
+TT      output setup   100    +0.2            +24.5
+TT      output hold    100    +12.2           +35.8
+FF      input setup    139    -0.8            +22.7
+FF      input hold     139    +0.9            +24.1
+FF      output setup   100    +0.2            +20.7
+FF      output hold    100    +9.7            +29.6
 ======  =============  =====  ==============  ==================
 
 Only output hold is outside the tolerance, so the check fails at every
@@ -277,13 +277,13 @@ analysis.
 
 Scan is full at both levels, with SDFH scan flops everywhere except the
 four asynchronous flops of the two reset synchronizers. The chains are
-given in the table below (scan flush of the final netlist of run P3,
-3,600 shift cycles, no bit wrong).
+given in the table below (scan flush of the final netlist of run P5 in
+S13, no bit wrong).
 
 ==========  =========  =======================================  ==============
 Chains      Clock      Path                                     Length (flops)
 ==========  =========  =======================================  ==============
-0 to 15     comp_clk   ``scan_in[n]``, top flops, then scan     3,567 to 3,584
+0 to 15     comp_clk   ``scan_in[n]``, top flops, then scan     3,567 to 3,585
                        input ``n mod 2`` of tile ``n/2``,
                        whose chain ends at ``scan_out[n]``
 16          fab_clk    ``scan_in[16]`` to ``scan_out[16]``      207
@@ -314,20 +314,20 @@ since the two add. The measured drops are given in the table below.
 =========  ======  ==========================================  =========
 Level      Share   Measured                                    Run
 =========  ======  ==========================================  =========
-top        1.5%    VDD 1.17% (8.2 mV), VSS 1.51% (10.6 mV at   S12
+top        1.5%    VDD 1.17% (8.2 mV), VSS 1.51% (10.6 mV at   S13
                    ``u_tile7``)
-tile       0.5%    VDD 0.41% (2.9 mV), VSS 0.30%               S12
-sum        2%      VDD 1.59%, VSS 1.80%                        S12
+tile       0.5%    VDD 0.41% (2.9 mV), VSS 0.30%               R13
+sum        2%      VDD 1.59%, VSS 1.80%                        S13, R13
 =========  ======  ==========================================  =========
 
 The sum adds the worst figure of each level by rail, so it bounds the
-drop at any point (``make ir-sum`` on the reports of run S12). The tile's
+drop at any point (``make ir-sum`` on the reports of runs S13 and R13). The tile's
 worst point need not lie under the top's. The top's VSS drop is 0.008
 points over its share, so ``make ir-sum`` fails although the sum is within
 2%.
 
 The top's drop was computed with each SRAM macro drawing 1.5 mW. The power
-of the top at sign-off was 192.0 mW (run S12).
+of the top at sign-off was 192.0 mW (run S13).
 
 9. Estimates
 ============
@@ -336,8 +336,8 @@ The SRAMs have a typical Liberty view only, which stands in at SS and FF
 under a derate of 10%, twice the derate of the cells. Every figure that
 includes an SRAM arc is therefore an estimate: the slack of paths to and
 from the SRAMs at SS and FF, the arcs of the SS and FF Liberty views that
-pass through an SRAM, the power (192.0 mW, run S12) and the drop at the
-SRAMs (run S12, with 1.5 mW assumed for each macro).
+pass through an SRAM, the power (192.0 mW, run S13) and the drop at the
+SRAMs (run S13, with 1.5 mW assumed for each macro).
 
 10. Open items and limits of the checks
 =======================================
@@ -345,7 +345,7 @@ SRAMs (run S12, with 1.5 mW assumed for each macro).
 The items below are open or were not checked.
 
 - The GDS is a copy of the top's final stream and was not read back here.
-  DRC and LVS pass on the final GDS of run P4 (run S12).
+  DRC and LVS pass on the final GDS of run P5 (run S13).
 - The Liberty views model functional mode only. Scan shift is timed from
   the netlist, the SPEF and ``stx_top.shift.sdc``, and the scan ports carry
   no arcs in the views.
@@ -353,15 +353,14 @@ The items below are open or were not checked.
   netlist.
 - The Liberty views carry no derate and their input constraints do not
   follow the input slew (section 2.3), and the tile's views set no slew
-  limit on their inputs. Flat timing of run P4 found -76.1 ps into a tile
-  where a top net reaches a tile pin with an 850 ps edge, which the top's
-  own timing on the tile's view does not show.
+  limit on their inputs. In the final top 500 of the 3,928 tile inputs see
+  an edge over the cells' 320 ps limit (up to 878 ps), which the top's own
+  timing on the tile's view does not judge. Flat timing of run P5 counts
+  501 pins over their limit at SS, most of them the hold buffers behind
+  those inputs, and finds -76.1 ps of setup into ``u_tile7``.
 - The Liberty check fails on output hold (section 2.3).
-- Every figure of section 2.3 comes from the views of run P3 with the tile
-  of run T4; the views of run P4 were built in S12 and read back by
-  ``make views-check``.
 - The standalone constraints were compared at SS and FF, not at TT.
 - The abstract carries no antenna data.
-- The top is not signed off (run S12): setup misses by 33.5 ps on two
-  paths from a prefix SRAM to the hub, one pin is over the slew limit
-  (376 ps), and the VSS drop is 1.508% against the top's 1.5% share.
+- The top is not signed off (runs S13 and R13): setup misses by 12.5 ps on
+  one path from a prefix SRAM to the hub, and the VSS drop is 1.508%
+  against the top's 1.5% share.

@@ -243,6 +243,37 @@ give.
      - 10,292 (top)
      - --
 
+   * - P5
+     - stx_top
+     - P4 with the top-fix stage on the routed database: two SRAM read-pin buffers and eight repeaters
+     - -12.5 (func, flow figure; -33.5 before the stage)
+     - -12.5
+     - +4.2
+     - --
+     - 3,297 router markers after the stage's reroute, 0 in sign-off's routing check
+     - 10,294
+     - 76,905
+   * - S13
+     - both
+     - make -k signoff at 6a18046 in a clean work tree; the top's sign-off run again with --record: SIGNOFF FAIL, open on setup and VSS drop, failed on the stale slew row (recorded)
+     - -12.5 (top)
+     - -12.5
+     - +4.2 (top)
+     - 0
+     - 0 (drc and lvs pass)
+     - 10,294 (top)
+     - --
+   * - R13
+     - both
+     - signoff run --release at 6a18046 on the databases of S13: tile SIGNOFF PASS (28 checks); top SIGNOFF FAIL (28 checks pass; slack and ir fail, the two open items)
+     - -12.5 (top), +8.3 (tile)
+     - -12.5
+     - +4.2 (top), +7.7 (tile)
+     - 0
+     - 0
+     - --
+     - --
+
 2. Records
 ==========
 
@@ -260,3 +291,4 @@ The runs that decided something have a record of their own:
 - ``stx_tile_ir.rst``, section 5: the ECO reroute retried and its sign-off (runs T4, S6, S7).
 - ``stx_top_rebuild.rst``: the top rebuilt on the tile of run T3, with the new mesh and bump feed (runs P3, S8, S9, S10).
 - ``stx_closure.rst``: closure of both levels from one chain (runs T5, S11, P4, S12).
+- ``stx_release.rst``: the top-fix stage and release 1.0 (runs P5, S13, R13).

@@ -11,16 +11,17 @@ ten SRAM macros and eight instances of one hardened segment-cost tile,
 
 ![routed top level](runs/images/stx_top_route.png)
 
-**Status: the tile is signed off, the top is not.** One `make -k signoff`
-from commit 6a1cb4d (run S12, `runs/stx_closure.rst`) found every flow
-stage current, signed the tile off again (SIGNOFF PASS, 27 checks) and ran
-the top's whole sign-off, every group included. The top fails on three
-items, besides the record row that the run made stale: setup at SS by 33.5 ps on two paths from a prefix SRAM to the hub,
-slew on one pin (376 ps against 320), and the VSS drop (1.508% against its
-1.5% share). Flat timing across both levels also fails, into a tile and at
-a scan input port. The four-state simulation of the netlists passes since
-the prefix reset. The open items are listed at the end, and each is also a
-row of `signoff/pending`. The RTL is frozen (see RTL freeze).
+**Status: release 1.0, with figures from commit 6a18046. The tile is signed off, the top
+is not.** `make -k signoff` in a clean work tree of that commit (run S13,
+`runs/stx_release.rst`) found every stage of both levels current but the
+top's final, and ran the own checks and the hand-off views. The top's
+sign-off then ran with `--record`, and `signoff run --release` on both
+levels (run R13). The tile passes with the
+release bars (SIGNOFF PASS, 28 checks). The top fails on two items: setup
+at SS by 12.5 ps on one path from a prefix SRAM to the hub, and the VSS
+drop (1.508% against its 1.5% share). Flat timing across both levels and
+the read-back of the Liberty views also fail. Each open item is listed at
+the end and in `signoff/pending`. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
 
@@ -31,31 +32,43 @@ SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cycles per column, sustained | at most 5,000 | 4,615 | bench run `workload` in S11 and S12, 1be8819 |
-| Recursion turnaround | at most 12 cycles | 10 | `tests/turnaround` in CI, 8027618 |
+| Cycles per column, sustained | at most 5,000 | 4,615 | bench run `workload` in S13 and R13, 6a18046 |
+| Recursion turnaround | at most 12 cycles | 10 | `make turnaround` (in CI), 6a18046 |
 | Frame time, 960 columns at 833 ps | at most 4 ms | 3.69 ms | from the two figures above |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | S11, 1be8819 |
-| Tile setup at SS, hold at FF | at least 0 | +8.3 ps, +7.7 ps (sign-off, extracted) | S11, 1be8819 |
-| Tile slew | at most 320 ps | no pin over (worst 250 ps) | S11, 1be8819 |
-| Tile static IR drop | at most 0.5% (tile's share of 2%) | VDD 0.41% (2.90 mV), VSS 0.30% at 12.16 mW (workload run) | S11, 1be8819 |
-| Tile mutants at a release (design bench alone) | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | S11, 1be8819 |
-| Tile coverage (design bench alone) | 90% of lines and branches | 100% and 100% | S11, 1be8819 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass: fails on setup and VSS drop, open on slew, and on the record row that this run made stale; bench, gatesim, coverage, mutants, equiv, rtl, crossings, routing, DRC, LVS and levels pass; power 192.0 mW (estimate) | S12, 6a1cb4d |
-| Top setup at SS, hold at FF | at least 0 | func -33.5 ps at SS (2 of 29,408 endpoints), +43.7 ps at TT, +80.6 ps at FF; shift +13.3 ps at SS; hold +4.2 ps at FF in both modes (sign-off, extracted) | S12, 6a1cb4d |
-| Top slew | at most 320 ps | 1 pin over, 376 ps at SS (15 pins, worst 418 ps in P3) | S12, 6a1cb4d |
-| Top static IR drop | at most 1.5% (top's share of 2%) | VDD 1.17% (8.2 mV), VSS 1.508% (10.6 mV at `u_tile7`) | S12, 6a1cb4d |
-| Drop of both levels | at most 2% a rail | VDD 1.58%, VSS 1.80% (`make ir-sum` on the S12 reports, fails on the top's share) | S12, 6a1cb4d |
-| Top mutants and coverage | 26 of 30 and 14 of 20; 90% | mutants 26 of 30 and 17 of 20; coverage 99.3% of lines and 97.9% of branches | S12, 6a1cb4d |
-| Four-state reset, netlists | no control output unknown | pass on the final netlists of both levels | `make xprop` in S12, 6a1cb4d |
-| Flat timing, both levels | setup and hold met | inside a tile +11.8 ps setup, +7.7 ps hold; into a tile -76.1 ps setup; top only -33.5 ps setup, -10.4 ps hold at a scan input | `make flat-timing` in S12, 6a1cb4d |
-| SLVT share | at most 25% of cells | top 1.28%, tile 0.64%, whole block 0.78% | `make vt-top` in S12, 6a1cb4d |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 files build; link, pin order and SDC read back; Liberty read-back fails (no derates in the views) | `make views` in S12, 6a1cb4d; `make views-check` run after it on the same views |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | R13, 6a18046 |
+| Tile setup at SS, hold at FF | at least 0 | +8.3 ps, +7.7 ps (sign-off, extracted) | R13, 6a18046 (recorded in S11) |
+| Tile slew | at most 320 ps | no pin over (worst 250 ps) | S11, 1be8819; R13 passes |
+| Tile static IR drop | at most 0.5% (tile's share of 2%) | VDD 0.41% (2.90 mV), VSS 0.30% at 12.15 mW (workload run) | R13, 6a18046 |
+| Tile mutants at a release (design bench alone) | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | S11, 1be8819; R13 passes |
+| Tile coverage (design bench alone) | 90% of lines and branches | 100% and 100% | S11, 1be8819; R13 passes |
+| Top sign-off | SIGNOFF PASS | not signed off: the release run fails on setup and VSS drop (both open items); DRC, LVS, routing, levels, bench, gatesim, coverage, mutants, equiv, rtl, crossings, electrical and power pass; power 192.0 mW (estimate) | S13 (recorded) and R13, 6a18046 |
+| Top setup at SS, hold at FF | at least 0 | func -12.5 ps at SS (1 of 29,408 endpoints), +102.8 ps at TT, +128.6 ps at FF; shift +13.3 ps at SS; hold +4.2 ps at FF in both modes (sign-off, extracted) | S13, 6a18046 |
+| Top slew | at most 320 ps | no pin over (1 pin at 376 ps in P4) | S13, 6a18046 |
+| Top static IR drop | at most 1.5% (top's share of 2%) | VDD 1.17% (8.2 mV), VSS 1.508% (10.6 mV at `u_tile7`) | S13, 6a18046 |
+| Drop of both levels | at most 2% a rail | VDD 1.59%, VSS 1.80% (`make ir-sum`, fails on the top's share) | S13 and R13, 6a18046 |
+| Top mutants and coverage | 26 of 30 and 14 of 20; 90% | mutants 26 of 30 and 17 of 20; coverage 99.3% of lines and 97.9% of branches | S13, 6a18046 |
+| Four-state reset, netlists | no control output unknown | pass on the final netlists of both levels | `make xprop` in S13, 6a18046 |
+| Flat timing, both levels | setup, hold and slew met | inside a tile +11.8 ps setup, +7.7 ps hold; into a tile -76.1 ps setup; top only -12.4 ps setup, -8.9 ps hold at a scan input; 501 pins over their slew limit at SS behind the tiles' inputs | `make flat-timing` in S13, 6a18046 |
+| SLVT share | at most 25% of cells | top 1.29%, tile 0.64%, whole block 0.78% | `make vt-top` in S13, 6a18046 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 files build; link, pin order and SDC read back; Liberty read-back fails on output hold | `make views`, `make views-check` in S13, 6a18046 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 7,737 um2 (goal at most 7,740), 1.500:1, 68.1% routed | S11, 1be8819 |
 | Top outline | 1.25:1, long edge south | 383.616 x 307.020 um, 117,778 um2 (goal at most 117,800), 1.249:1, long edge south | `make floorplan-top` |
 | Channels | at most 12 um | 1.92 to 6.00 um between facing macros, 5.94 um between tiles | `make floorplan-top` on P3 |
-| South-edge pin order | as `flow/pin_order.txt` | 324 pins match, on the placed top and on the hand-off LEF | `make check-pins` in CI, 8027618; `make views-check` |
-| Cells | tile about 28,000; top 57,608 (planned after freeze) | tile 27,713, top 57,403 (synthesis) | `runs/rows.rst`, P4 |
-| CI time | about 20 minutes | 601 s in a clean clone (1,167 s beside a place-and-route run) | `.ci/run` at 5f983d7 and 8027618 |
+| South-edge pin order | as `flow/pin_order.txt` | 324 pins match, on the placed top and on the hand-off LEF | `make check-pins` in CI; `make views-check` in S13, 6a18046 |
+| Cells | tile about 28,000; top 57,608 (planned after freeze) | tile 27,713 and top 57,385 as sign-off counts them after synthesis; top 76,905 placed | S13 and R13, 6a18046; P5 |
+| CI time | about 20 minutes | 815 s in a clean clone with an empty home, beside the top's release run (601 s at 5f983d7) | `.ci/run` at 28e0be6 |
+
+## Exit criteria
+
+Each exit criterion of the specification is answered in the table below.
+
+| Exit criterion | Answer | Run, commit |
+|---|---|---|
+| The sustained-workload run measures at most 5,000 cycles per column | 4,615 cycles per column in the bench's `workload` run, which every sign-off run of both levels repeats (figure `bench_cycles_per_column`) | S13 and R13, 6a18046 |
+| Simulation shows the turnaround within 12 cycles | 10 cycles from a tile's registering of an end row's last candidate to that row's finished state being used by the next end row, counting the tile port registers: `make turnaround` runs the hub with the eight tiles and the prefix macros on three columns (9,989 checks, no early use of row state) | `make turnaround` at 6a18046 |
+| A script confirms that the south-edge pins match the neighbour's order | `scripts/check_pins.py` (`make check-pins`) finds the 324 signal pins of the placed top on the south edge in the order of `flow/pin_order.txt`; `make views-check` runs it again on the hand-off LEF | CI; S13, 6a18046 |
+| The top GDS and abstract, the netlists, constraints and measured figures are handed over | `make views` builds them from the final databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, both netlists, the SPEF of each level at each extraction corner, a standalone SDC a mode), and `make views-check` reads them back; the figures are in this README, `runs/` and `doc/integration.rst` | S13, 6a18046 |
+| Sign-off passes at every level with these targets met | **Not met.** The tile passes with the release bars. The top fails on setup (-12.5 ps on one path) and on its VSS drop share (1.508% against 1.5%) | R13, 6a18046 |
 
 ## RTL freeze
 
@@ -104,7 +117,8 @@ make ci
 ```
 
 This is what continuous integration runs (`.ci/run`), in three lanes side
-by side; a clean clone run took 601 s (commit 5f983d7).
+by side; a clean clone run took 815 s (commit 28e0be6, beside a sign-off
+run).
 It runs the model's
 unit tests, the unit benches, the turnaround test, the four-state reset
 simulation on the RTL, `signoff run --only
@@ -119,9 +133,21 @@ failed` and fails when a step fails.
 runs the sign-off command on each level and the project's own checks on
 the final databases, builds the hand-off views and adds the drop of both
 levels. From an empty build folder it takes about six hours at the pinned
-thread counts (tile route 80 minutes and ECO 75, top route 80 and ECO 126,
-both sign-off runs side by side 50). Its stages can also be made one at a
-time.
+thread counts (tile route 80 minutes and ECO 75, top route 80, ECO 126 and
+`top-fix` 56, both sign-off runs side by side 50). On the build folders of
+S13, with only the top's final stage stale, the final stage, own checks,
+views and read-back took 63 minutes, and the top's sign-off run 51. A stage runs again when its
+command or the content of an input changes. The synthesis commands name
+the checkout's absolute path, so a build folder serves only the checkout
+that made it. Its stages can also be made one at a time.
+
+A release is made in two steps, since the sign-off command records
+figures only in a run without the release bars:
+
+```
+make -k signoff SIGNOFF_FLAGS=--record
+make release
+```
 
 | Target | Stage |
 |---|---|
@@ -129,6 +155,7 @@ time.
 | `make top-final` | top from RTL to GDS on the tile's views (the same stages, with `top-cts`, `top-route`, the rerouting ECO stage `top-eco`, which also buffers each tile's clock pin, the threshold-swap stage `top-vt`, and `top-fix`, which splits long wires on near-critical paths and into the tiles' inputs) |
 | `make top-congestion` | the top's global route on the clock-tree database, the router's table and a congestion map |
 | `make signoff-tile`, `make signoff-top` | the full sign-off run of one level |
+| `make release` | `signoff run --release` on both levels, into `build/signoff/release` |
 | `make own-checks` | the project's own checks below, on the final databases |
 | `make views`, `make views-check` | the hand-off views of `stx_top` in `build/views` and their read-back checks (see `doc/integration.rst`) |
 | `make ir-sum` | the static drop of both levels added by rail, from both sign-off reports |
@@ -158,34 +185,40 @@ command's electrical check.
 
 ## Open items
 
-The items below are open after run S12. Those that sign-off judges are also
-rows of `signoff/pending`; `runs/stx_closure.rst` gives each cause.
+The items below are open at release 1.0 (runs S13 and R13, commit
+6a18046). Those that sign-off judges are also rows of `signoff/pending`;
+`runs/stx_release.rst` gives each cause.
 
-- Top setup at SS in the functional mode: -33.5 ps on 2 of 29,408
-  endpoints, from `u_sram_prefix1.u_macro/rd_out[130]` to
-  `u_hub.g_half[1].u_half.end_q[18]`. The macro's read pin drives 61.9 fF of
-  wire to the west half of the hub with no buffer near it. The ECO stage's
-  reroute took three attempts and cost this path 38 ps against P3. A buffer
-  at the macro's read pins before routing, or a second ECO pass, was not run.
-- Top slew: one pin, `_65359_/A2`, at 376 ps (SS) on a long single-load wire
-  from a repeater. It was 15 pins (worst 418 ps) in P3.
+- Top setup at SS in the functional mode: -12.5 ps on 1 of 29,408
+  endpoints, from `u_sram_prefix3.u_macro/rd_out[109]` to
+  `u_hub.g_half[1].u_half.end_q[109]`. The `top-fix` stage buffered that
+  read pin, and the buffer drives 43.4 fF to hub half 1 with 106 ps to the
+  next gate. A second pass of the stage, with a repeater on that wire, was
+  not run. P4 missed by 33.5 ps on two paths.
 - Top VSS drop 1.508% against the top's 1.5% share (VDD 1.17%). The sum
   with the tile's drop is 1.80%, within the specification's 2%, but
-  `make ir-sum` fails on the share.
-- Flat timing: -76.1 ps into `u_tile7/in_end[94]`, where a top buffer
-  drives 84.7 fF to three loads and the tile's pin sees an 850 ps edge. The
-  tile's Liberty view has no slew limit on its inputs and a setup
-  constraint that does not follow the input slew, so neither the top's
-  repair nor its sign-off saw it. The views need a max_transition on every
-  input. Hold at FF reads -10.4 ps at the port `scan_in[4]` in flat timing,
-  where the port budget counts from a tile register's clock pin.
+  `make ir-sum` fails on the share. The grid and bumps were not changed.
+- Tile inputs: 500 of the 3,928 tile inputs see an edge over the cells'
+  320 ps limit (up to 878 ps), which neither the top's repair nor its
+  sign-off judges, since the tile's Liberty views set no slew limit on
+  their inputs. Flat timing counts 501 pins over their limit at SS, most of
+  them the hold buffers behind those inputs, and -76.1 ps of setup into
+  `u_tile7/in_end[94]`. The fix is a max_transition on every input of the
+  tile's views and a top rebuilt from placement on them; a split of the
+  inputs on the routed top was tried and stopped (`runs/stx_release.rst`,
+  section 3).
+- Flat hold at FF reads -8.9 ps at a scan input port, where the flat
+  session counts the port budget from a tile register's clock pin; the
+  top's own sign-off meets hold.
 - The Liberty views (the tile's, and the top's hand-off views) carry no
   derate, since `write_timing_model` leaves the SDC's 5% out, and each output
   has only a late clock-to-output arc, which also serves hold.
   `make views-check` fails on this; `doc/integration.rst` gives the margins.
-- The top's ECO stage ended its reroute with 2,506 router markers after
-  reaching the router's last iteration; the sign-off routing, DRC and LVS
-  checks pass on the final GDS.
+- The top's router ended `top-fix` with 3,297 markers after its last
+  iteration (2,506 after the ECO stage of P4); the sign-off routing, DRC
+  and LVS checks pass on the final GDS.
+- The chain has not been run from an empty build folder, and a build
+  folder serves only the checkout path that made it.
 - Top IR drop and power rest on the SRAMs' typical-only views and are
   estimates.
 - The four-state simulation runs on a copy of the RTL rewritten by
