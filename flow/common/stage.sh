@@ -4,7 +4,11 @@
 # ==========================================================================
 # Usage: stage.sh OUTPUT LOG INPUT... -- COMMAND...
 # The hash of the command and of every input is kept in OUTPUT.hash. The
-# stage runs again when that hash differs or OUTPUT is missing.
+# stage runs again when that hash differs or OUTPUT is missing. The
+# checkout's own path is taken out of the command before hashing, so that
+# a checkout in another folder finds the same stages current on the same
+# build folder. Each stage's time is added to stage_times.tsv in the
+# folder of its output.
 
 set -eu
 
@@ -30,7 +34,13 @@ for file in $inputs; do
     fi
 done
 
-hash=$( { printf '%s\n' "$*"; sha256sum $inputs; } | sha256sum | cut -d ' ' -f 1)
+# The checkout is the folder two levels above this script, under its
+# given and its physical path; the make files name it by $(abspath).
+checkout=$(cd "$(dirname "$0")/../.." && pwd)
+checkout_physical=$(cd "$checkout" && pwd -P)
+command_text=$(printf '%s\n' "$*" | sed -e "s|$checkout_physical|<checkout>|g" -e "s|$checkout|<checkout>|g")
+hash=$( { printf '%s\n' "$command_text"; sha256sum $inputs | sed -e "s|$checkout_physical|<checkout>|g" -e "s|$checkout|<checkout>|g"; } \
+       | sha256sum | cut -d ' ' -f 1)
 if [ -f "$output" ] && [ -f "$output.hash" ] && [ "$(cat "$output.hash")" = "$hash" ]; then
     echo "$output is up to date"
     exit 0
@@ -50,4 +60,6 @@ if [ ! -f "$output" ]; then
     exit 1
 fi
 echo "$hash" > "$output.hash"
-echo "made $output in $(( $(date +%s) - start )) s"
+seconds=$(( $(date +%s) - start ))
+printf '%s\t%s\t%s\n' "$(date -u +%Y-%m-%dT%H:%M:%SZ)" "$output" "$seconds" >> "$(dirname "$output")/stage_times.tsv"
+echo "made $output in $seconds s"
