@@ -98,18 +98,33 @@ own-checks:
 # A release run applies the release bars to the databases that make
 # signoff judged. It compares its figures with runs/signoff.csv, which the
 # sign-off command writes only in a run without the bars, so make signoff
-# runs first with SIGNOFF_FLAGS=--record.
+# runs first with SIGNOFF_FLAGS=--record. The top's run follows the
+# tile's, as in make signoff.
 RELEASE_OUT ?= build/signoff/release
 release:
-	$(MAKE) -k -j 2 signoff-tile signoff-top SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE_OUT)
+	$(MAKE) signoff-tile SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE_OUT)
+	$(MAKE) signoff-top SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE_OUT)
 
-# The two sign-off runs, the own checks and the views are made side by
-# side; the drop sum reads both sign-off reports.
+# Order: the tile's sign-off runs beside the top's flow, which needs only
+# the tile's views. The top's sign-off starts once the tile's has passed,
+# since it counts each tile copy with the power of the tile's own run and
+# its levels check needs that run's PASS. The own checks and the top's
+# hand-off views run beside the top's sign-off; the drop sum and the
+# views' read-back read what those runs wrote.
+.PHONY: signoff-top-after-tile own-checks-final views-final
+signoff-top-after-tile: signoff-tile top-final
+	$(MAKE) signoff-top
+
+own-checks-final: top-final
+	$(MAKE) own-checks
+
+views-final: top-final
+	$(MAKE) views
+
 signoff:
 	$(MAKE) tile-final-views
-	$(MAKE) top-final
 	status=0; \
-	$(MAKE) -k -j 4 signoff-tile signoff-top own-checks views || status=1; \
+	$(MAKE) -k -j 4 signoff-top-after-tile own-checks-final views-final || status=1; \
 	$(MAKE) -k ir-sum views-check $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
