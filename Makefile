@@ -133,12 +133,24 @@ signoff:
 # ==========================================================================
 
 # One make target a step. The lanes run side by side, each in its order:
-# the function group takes six threads and the flow lane four, and the top's
-# synthesis must follow the tile's placement, whose views it reads.
+# the function group takes six threads, and the tile's and the top's flow
+# lanes four each.
 CI_LANE_TESTS    = model-test cases-check unit-tests turnaround xprop
 CI_LANE_FUNCTION = function
-CI_LANE_FLOW     = tile-place tile-check vt-tile tile-early top-early check-pins
-CI_STEPS         = $(CI_LANE_TESTS) $(CI_LANE_FUNCTION) $(CI_LANE_FLOW)
+CI_LANE_FLOW     = tile-place tile-check vt-tile tile-early
+CI_LANE_TOP      = ci-top-early ci-check-pins
+CI_STEPS         = $(CI_LANE_TESTS) $(CI_LANE_FUNCTION) $(CI_LANE_FLOW) $(CI_LANE_TOP)
+
+# The top's early checks take stand-ins of the tile's views, so that they
+# need neither its clock tree nor its lane, in a build folder of their own.
+CI_TOP = TOP_TILE_EARLY=placeholder TOP_BUILD=build/ci/stx_top
+
+.PHONY: ci-top-early ci-check-pins
+ci-top-early:
+	$(MAKE) top-early $(CI_TOP)
+
+ci-check-pins:
+	$(MAKE) check-pins $(CI_TOP)
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -147,6 +159,7 @@ ci-lanes:
 	@echo $(CI_LANE_TESTS)
 	@echo $(CI_LANE_FUNCTION)
 	@echo $(CI_LANE_FLOW)
+	@echo $(CI_LANE_TOP)
 
 ci:
 	bash .ci/run

@@ -42,9 +42,10 @@ File                      Content
                           cells are empty, since the kit has no SRAM layout
 ``stx_top.lef``           abstract: outline, 324 signal pins, VDD and VSS on
                           M8 and M9, obstructions on M1 to M7
-``stx_top_slow.lib``      timing model at SS, functional mode
-``stx_top_typical.lib``   timing model at TT, functional mode
-``stx_top_fast.lib``      timing model at FF, functional mode
+``stx_top_slow.lib``      late timing model at SS, functional mode
+``stx_top_typical.lib``   late timing model at TT, functional mode
+``stx_top_fast.lib``      late timing model at FF, functional mode
+``stx_top_*_early.lib``   early timing model of each corner (section 2.4)
 ``stx_top.v``             final netlist of the top, with scan; it instantiates
                           ``stx_tile`` eight times
 ``stx_tile.v``            final netlist of the tile, with scan
@@ -56,18 +57,11 @@ File                      Content
 ``stx_top.shift.sdc``     scan-shift constraints, standalone
 ========================  =====================================================
 
-Each Liberty corner is written by ``write_timing_model`` in an OpenROAD
-session of its own, because with several corners loaded every view gets
-the slow delays. The model is written from the functional SDC with the
-port driver kept off the clock ports, since the command would count a
-clock port's driving cell into every arc. The SRAMs have a typical view
-only, which stands in at every corner (section 9).
-
-Two properties of the Liberty views must be allowed for at the chip
-level. The command leaves the derates of the constraints out, so the
-views carry no on-chip variation. Each output has one clock-to-output arc,
-the late one, which serves hold as well as setup, so a view is optimistic
-for hold at the block's outputs. Section 2.3 gives the size of both.
+Each Liberty corner is written in an OpenROAD session of its own,
+because with several corners loaded every view gets the slow delays. The
+session writes a late and an early view of the corner, which section 2.4
+describes. The SRAMs have a typical view only, which stands in at every
+corner (section 9).
 
 The kit has one extraction rule set. Each level is extracted once from its
 final database, and the file is written under the names of both timing
@@ -122,29 +116,37 @@ sdc             each standalone file reads alone in OpenSTA on the final
                 netlist and SPEF (SS and FF) without a warning, and gives the
                 same worst slack as the sourced original within 0.1 ps, by
                 corner, path group and port
-liberty         each Liberty view loads in OpenSTA and times the boundary of
-                the top, port by port, within 2 ps of the final netlist with
-                its SPEF at the same corner, timed without derates; the
-                distance from the sign-off figures (with derates) is printed
+liberty         the late and early Liberty views of each corner load in OpenSTA,
+                every signal input carries a max_transition that its check
+                tables reach and every output a max_capacitance, and no early
+                clock-to-output arc is later than the late one; both views
+                together then time the boundary of the tile and of the top,
+                port by port, against the tile's netlist and the flat top
+                netlist with their SPEF at the same corner, all with the 5%
+                derates; with each port at its view's limit, no cell on the
+                port's net passes its own slew or load limit
 ==============  ===============================================================
 
 For the Liberty check both sides get the same port constraints: the
 functional clocks and uncertainty, a BUFx4 driver on the data inputs,
 4 fF on the outputs and port delays of 0 against the clock at its port, so
-that each figure is the block's own share of the port path. The view's
-setup and hold constraints on inputs are scalars taken at the slew of that
-driver, so they do not follow a slower input edge, and its output delays
-come from tables of seven loads. A faithful view therefore stays within
-2 ps of the netlist, which is far below any port budget.
+that each figure is the block's own share of the port path. The views are
+timed as a parent times them, with the late view for setup and the early
+view for hold, and with the derates set on the block's cell. A view may
+show no more slack than the netlist on any port, and at most 4 ps less.
+Most of that allowance is taken by input hold, since the early view counts
+only half of each input's wire into the pin's capacitance (section 2.4).
 
 The views of release 1.0 were built and read back in run S13 (the top of
 run P5, the tile of run T5). The standalone constraints gave the worst
 slack of the sourced originals at SS and FF with no difference in any path
 group or port (1,312 figures a mode), for example -12.5 ps of setup at SS
-and +4.2 ps of hold at FF in the functional mode. The Liberty views
-differed from the netlist as shown in the table below, where a positive
-figure means that the view shows more slack than the netlist (the largest
-difference over the ports of each kind).
+and +4.2 ps of hold at FF in the functional mode. Those Liberty views were
+written by ``write_timing_model`` alone, without derates and with one
+clock-to-output arc, and a check of that release held them to the netlist
+timed without derates. They differed from the netlist as shown in the
+table below, where a positive figure means that the view shows more slack
+than the netlist (the largest difference over the ports of each kind).
 
 ======  =============  =====  ==============  ==================
 Corner  Port check     Ports  View less       View less
@@ -164,13 +166,111 @@ FF      output setup   100    +0.2            +20.7
 FF      output hold    100    +9.7            +29.6
 ======  =============  =====  ==============  ==================
 
-Only output hold is outside the tolerance, so the check fails at every
-corner. Against the sign-off figures every kind of port check is
-optimistic, by the derates and, for output hold, by the late arc. Until
-the views carry derates and an early clock-to-output arc, the chip must
-keep, on each port path of ``stx_top``, a margin of at least the last
-column for its kind and corner, or time the block from its netlists and
-SPEF (section 2.1).
+A chip that holds views of release 1.0 must keep, on each port path of
+``stx_top``, a margin of at least the last column for its kind and corner,
+or time the block from its netlists and SPEF (section 2.1).
+
+2.4 Liberty views
+-----------------
+
+Each corner has two views of the block's one cell, the late view
+(``stx_top_slow.lib``, and ``stx_tile_slow.lib`` for the tile) and the
+early view (``stx_top_slow_early.lib``). A tool that takes a library for
+each analysis reads the late view for setup and the early view for hold,
+as OpenSTA does with ``read_liberty -max`` and ``read_liberty -min``. The
+two views differ in their clock-to-output arcs and in the capacitance of
+their inputs.
+
+The views are written by ``flow/views/timing_model.tcl``, which the view
+scripts of both levels share. ``write_timing_model`` gives the frame of
+the cell, its pins and clock tree arcs. Its timing arcs leave
+``set_timing_derate`` out (it writes the same file with and without the
+derates), give each output one clock-to-output arc, the late one, and give
+each input scalar checks taken at one input slew. The script replaces these
+figures with ones timed in the same session with the block's derates on,
+as the table below lists.
+
+=======================  =====================================  ===========================
+Figure                   Late view                              Early view
+=======================  =====================================  ===========================
+input setup and hold     the block's derated check, as a table  as the late view
+                         over the input slew from 5 ps to the
+                         pin's max_transition
+clock to output          the latest derated arrival, divided    the earliest derated
+                         by 1.05                                arrival, divided by 0.95
+output transition        the slowest                            the fastest
+input capacitance        the larger edge, with the whole wire   the smaller edge, with half
+                         to the first cells                     that wire
+output capacitance       none, the tables count the load        as the late view
+                         outside the block
+=======================  =====================================  ===========================
+
+Each table is timed at its index points and at the midpoints between
+them. Every value is then moved, towards the pessimistic side, so that
+the timer's straight line between two points is no better than the
+figure at their midpoint, and by a further 0.1 ps. The parasitics are
+read again after each change of the output load, because a net's reduced
+model does not follow a later ``set_load``.
+
+The views leave to the parent the derate of the block's cell. The top
+derates every cell, the tile's cell included, by 1.05 late and 0.95 early
+with ``-cell_delay`` (``constraints/stx_top.common.tcl``), and the chip is
+expected to do the same to ``stx_top``. That derate brings each
+clock-to-output arc back to the block's derated arrival, so these arcs
+carry none of their own. It does not act on setup and hold checks, so the
+input checks carry the block's derates inside. No arc is thus derated
+twice or left without a derate. The top's arcs keep the 10% derate of the
+SRAMs (section 9), as only the 5% common to all cells is divided out. A
+chip that derates the block's cell by other factors must scale the
+clock-to-output arcs by the ratio.
+
+Every signal input carries a ``max_transition`` and every output a
+``max_capacitance``, so that a parent's repair keeps its edges and loads
+within what the block's port cells were characterized for. The figures are
+given in the table below. They are the same at every corner, since the
+slow corner binds.
+
+==========  ==========================  ==========================  =====================
+Level       max_transition, data (ps)   max_transition, clock (ps)  max_capacitance (fF)
+==========  ==========================  ==========================  =====================
+stx_tile    300                         250                         30
+stx_top     200                         150                         30
+==========  ==========================  ==========================  =====================
+
+The tile's figures were taken at SS on its clock-tree database with
+placement parasitics. Every data input of the tile drives a hold buffer
+(``HB4xp67``) or, for ``scan_en``, a ``BUFx16f``, whose input limit in the
+kit is 320 ps, the top of its tables. The wire between the pin and that
+cell adds at most 2.2 ps, so 300 ps leaves room for the routed wire. The
+clock pin's wire to its first buffer adds 31.7 ps, and the clock pin gets
+250 ps. A slower edge also costs the tile's input paths time, which the
+check tables carry to the top's timing. At 300 ps most inputs still meet
+the tile's own 40% share of the period at SS, but four inputs that fan out
+across the tile do not (``rst`` from 80 ps, ``scan_en`` from 130 ps,
+``rs_we`` from 180 ps and ``iss_valid`` from 240 ps). At TT every input
+meets its share up to 300 ps. Each output of the tile is driven by a
+``BUFx2``, and the slowest of them, with the longest wire to its pin,
+reaches the kit's 320 ps limit at about 37 fF of outside load at SS.
+
+The top's figures follow the same rule. They were taken on a trial top at
+its clock-tree stage, where the scan inputs reach their first repeaters
+over wires that add up to 120 ps and the clock pins reach their root
+buffers over wires that add up to 160 ps. ``make views-check`` holds both
+levels' figures to their netlists (section 2.3).
+
+The top's own flow reads the tile's late view with ``-max`` and the early
+view with ``-min`` at each corner (``flow/stx_top/libraries.tcl``).
+Synthesis reads the late view alone, which serves for mapping.
+
+The sign-off command takes one Liberty file for each corner of a macro
+(``lib = { slow, typical, fast }``, by role or corner name, in its
+``[[macro]]`` entry) and has no entry for an early view. It therefore
+times the top with the tile's late views in both analyses, and its hold
+figures on paths that start at a tile output count the late
+clock-to-output arc under the early derate. On the tile's clock-tree
+database with placement parasitics this makes them up to 30 ps optimistic
+at SS and up to 15 ps at FF. Flat timing (``make flat-timing``) judges
+those paths from the netlists.
 
 3. Clocks
 =========
@@ -350,15 +450,19 @@ The items below are open or were not checked.
   the netlist, the SPEF and ``stx_top.shift.sdc``, and the scan ports carry
   no arcs in the views.
 - The reset ports are not compared between the Liberty views and the
-  netlist.
-- The Liberty views carry no derate and their input constraints do not
-  follow the input slew (section 2.3), and the tile's views set no slew
-  limit on their inputs. In the final top 500 of the 3,928 tile inputs see
-  an edge over the cells' 320 ps limit (up to 878 ps), which the top's own
-  timing on the tile's view does not judge. Flat timing of run P5 counts
-  501 pins over their limit at SS, most of them the hold buffers behind
-  those inputs, and finds -76.1 ps of setup into ``u_tile7``.
-- The Liberty check fails on output hold (section 2.3).
+  netlist, and their arcs are those of ``write_timing_model``, without
+  derates.
+- The views are written with an ideal edge at each clock pin, so their arcs
+  do not follow the slew of the clock that the parent drives in.
+- The top of release 1.0 was built on tile views without input slew
+  limits. In it 500 of the 3,928 tile inputs see an edge over the cells'
+  320 ps limit (up to 878 ps), and flat timing of run P5 counts 501 pins
+  over their limit at SS, most of them the hold buffers behind those
+  inputs, and finds -76.1 ps of setup into ``u_tile7``. The limits of
+  section 2.4 act only on a top rebuilt from placement on the present
+  views.
+- The sign-off command times the top with the tile's late views for hold
+  as well (section 2.4).
 - The standalone constraints were compared at SS and FF, not at TT.
 - The abstract carries no antenna data.
 - The top is not signed off (runs S13 and R13): setup misses by 12.5 ps on

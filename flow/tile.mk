@@ -100,8 +100,9 @@ tile-final-views: tile-final
 	    $(TILE_BUILD)/final/final.odb flow/stx_tile/views.tcl -- \
 	    env TILE_VIEW=lef $(TILE_OPENROAD5) flow/stx_tile/views.tcl
 	@for corner in slow fast typical; do \
-	    $(TILE_STAGE) $(TILE_BUILD)/views/stx_tile_$$corner.lib $(TILE_BUILD)/logs/9_views_$$corner.log \
-	        $(TILE_BUILD)/final/final.odb flow/stx_tile/views.tcl constraints/stx_tile.sdc -- \
+	    $(TILE_STAGE) $(TILE_BUILD)/views/stx_tile_$${corner}_early.lib $(TILE_BUILD)/logs/9_views_$$corner.log \
+	        $(TILE_BUILD)/final/final.odb flow/stx_tile/views.tcl flow/views/timing_model.tcl \
+	        flow/views/tile_limits.tcl constraints/stx_tile.sdc -- \
 	        env TILE_VIEW=$$corner $(TILE_OPENROAD5) flow/stx_tile/views.tcl || exit 1; \
 	done
 

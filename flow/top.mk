@@ -7,41 +7,50 @@ TOP_TILE_BUILD ?= $(TILE_BUILD)
 TOP_RTL   ?= $(filter-out rtl/stx_tile%,$(sort $(wildcard rtl/*.sv)))
 
 TOP_STAGE    = flow/common/stage.sh
-TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 4 -no_init -no_splash -exit
+TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) TOP_TILE_VIEWS=$(TOP_EARLY_VIEWS) QT_QPA_PLATFORM=offscreen nice openroad -threads 4 -no_init -no_splash -exit
 TOP_SDC      = constraints/stx_top.common.tcl constraints/stx_top.func.sdc constraints/stx_top.shift.sdc
 
 # ---- tile views
-# Once the tile is final, flow/tile.mk (included beside this file) writes
-# its views with tile-final-views. Before that, tile-views here writes them
-# from the placed tile, the abstract and one Liberty view a corner, each in
-# a session of its own. Before the tile is placed, stand-ins of the planned
-# outline with the RTL's ports take their place.
-TOP_VIEWS       = $(TOP_TILE_BUILD)/views
-TOP_TILE_PLACED = $(TOP_TILE_BUILD)/5_place.odb
-TOP_TILE_FINAL  = $(TOP_TILE_BUILD)/final/final.odb
-
-ifneq ($(wildcard $(TOP_TILE_FINAL)),)
-TOP_TILE_VIEWS  = $(TOP_VIEWS)/stx_tile.lef $(TOP_VIEWS)/stx_tile_slow.lib
-TOP_TILE_TARGET ?= tile-final-views
-else ifneq ($(wildcard $(TOP_TILE_PLACED)),)
-TOP_TILE_VIEWS  = $(TOP_VIEWS)/stx_tile.lef $(TOP_VIEWS)/stx_tile_slow.lib
-TOP_TILE_TARGET ?= tile-views
+# The top's stages through routing read views of the tile after its clock
+# tree, so that they run beside the tile's routing and ECO. That abstract
+# is the final one, since the tile's pins are fixed at its floorplan and
+# its abstract blocks M1 to M6 over the whole outline. The threshold
+# swaps, the final stage and sign-off read the final views, which
+# flow/tile.mk writes with tile-final-views. CI's early checks take
+# stand-ins of the planned outline with the RTL's ports
+# (TOP_TILE_EARLY=placeholder).
+TOP_TILE_EARLY  ?= cts
+TOP_FINAL_VIEWS  = $(TOP_TILE_BUILD)/views
+TOP_FINAL_FILES  = $(TOP_FINAL_VIEWS)/stx_tile.lef \
+                   $(foreach corner,slow fast,$(TOP_FINAL_VIEWS)/stx_tile_$(corner).lib \
+                                              $(TOP_FINAL_VIEWS)/stx_tile_$(corner)_early.lib)
+ifeq ($(TOP_TILE_EARLY),placeholder)
+TOP_EARLY_VIEWS  = $(TOP_BUILD)/placeholder
+TOP_EARLY_FILES  = $(TOP_EARLY_VIEWS)/stx_tile.lef $(TOP_EARLY_VIEWS)/stx_tile.lib
+TOP_TILE_TARGET  = top-placeholder
 else
-TOP_TILE_VIEWS  = $(TOP_BUILD)/placeholder/stx_tile.lef $(TOP_BUILD)/placeholder/stx_tile.lib
-TOP_TILE_TARGET ?= top-placeholder
+TOP_EARLY_VIEWS  = $(TOP_TILE_BUILD)/views_cts
+TOP_EARLY_FILES  = $(TOP_EARLY_VIEWS)/stx_tile.lef \
+                   $(foreach corner,slow fast typical,$(TOP_EARLY_VIEWS)/stx_tile_$(corner).lib \
+                                                      $(TOP_EARLY_VIEWS)/stx_tile_$(corner)_early.lib)
+TOP_TILE_TARGET  = tile-views
 endif
 
 .PHONY: tile-views top-placeholder top-synth top-floorplan top-pdn top-scan top-place top-pins \
-        top-cts top-congestion top-route top-eco top-vt top-fix top-final
+        top-cts top-congestion top-route top-wires top-vt top-final
 
-tile-views:
-	@$(TOP_STAGE) $(TOP_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
-	    $(TOP_TILE_PLACED) flow/stx_top/tile_views.tcl -- \
-	    env TILE_VIEW=lef $(TOP_OPENROAD) flow/stx_top/tile_views.tcl
+TILE_VIEWS_ODB = $(TOP_TILE_BUILD)/6_cts.odb
+TILE_VIEWS_RUN = env TILE_VIEW_ODB=$(TILE_VIEWS_ODB) TILE_VIEW_DIR=$(TOP_EARLY_VIEWS) $(TOP_OPENROAD)
+
+tile-views: tile-cts
+	@$(TOP_STAGE) $(TOP_EARLY_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
+	    $(TILE_VIEWS_ODB) flow/stx_top/tile_views.tcl -- \
+	    env TILE_VIEW=lef $(TILE_VIEWS_RUN) flow/stx_top/tile_views.tcl
 	@for corner in slow fast typical; do \
-	    $(TOP_STAGE) $(TOP_VIEWS)/stx_tile_$$corner.lib $(TOP_BUILD)/logs/tile_$$corner.log \
-	        $(TOP_TILE_PLACED) flow/stx_top/tile_views.tcl constraints/stx_tile.sdc -- \
-	        env TILE_VIEW=$$corner $(TOP_OPENROAD) flow/stx_top/tile_views.tcl || exit 1; \
+	    $(TOP_STAGE) $(TOP_EARLY_VIEWS)/stx_tile_$${corner}_early.lib $(TOP_BUILD)/logs/tile_$$corner.log \
+	        $(TILE_VIEWS_ODB) flow/stx_top/tile_views.tcl flow/views/timing_model.tcl \
+	        flow/views/tile_limits.tcl constraints/stx_tile.sdc -- \
+	        env TILE_VIEW=$$corner $(TILE_VIEWS_RUN) flow/stx_top/tile_views.tcl || exit 1; \
 	done
 
 top-placeholder:
@@ -58,7 +67,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/stx_top/config.mk) \
            NUM_CORES=4 \
-           TOP_TILE_BUILD=$(TOP_TILE_BUILD) \
+           TOP_TILE_VIEWS=$(TOP_EARLY_VIEWS) TOP_BUILD=$(TOP_BUILD) \
            SDC_FILE=$(abspath constraints/stx_top.common.tcl) \
            DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL" \
            WORK_HOME=$(abspath $(TOP_BUILD))/orfs \
@@ -69,7 +78,7 @@ TOP_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top-synth: $(TOP_TILE_TARGET)
 	@$(TOP_STAGE) $(TOP_BUILD)/1_synth.odb $(TOP_BUILD)/logs/1_synth.log \
-	    $(TOP_RTL) designs/stx_top.json flow/stx_top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS) -- \
+	    $(TOP_RTL) designs/stx_top.json flow/stx_top/config.mk $(TOP_SDC) $(TOP_EARLY_FILES) -- \
 	    sh -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth && \
 	           cp $(TOP_BUILD)/synth/1_2_yosys.v $(TOP_BUILD)/synth/1_synth.v && \
 	           cp $(TOP_BUILD)/synth/1_synth.odb $(TOP_BUILD)/1_synth.odb'
@@ -94,19 +103,20 @@ top-scan: top-pdn
 
 top-place: top-scan
 	@$(TOP_STAGE) $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/logs/5_place.log \
-	    $(TOP_BUILD)/4_scan.odb flow/stx_top/place.tcl \
+	    $(TOP_BUILD)/4_scan.odb flow/stx_top/place.tcl flow/stx_top/wire_rc.tcl \
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
 	    $(TOP_OPENROAD8) flow/stx_top/place.tcl
 
 # ---- clock tree and routing
-# Placement, the clock tree and the ECO stages run eight threads, the
-# detailed router twelve. Each count is fixed, so that a run repeats.
-TOP_OPENROAD8  = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 8 -no_init -no_splash -exit
-TOP_OPENROAD12 = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) QT_QPA_PLATFORM=offscreen nice openroad -threads 12 -no_init -no_splash -exit
+# Placement, the clock tree, the swaps and the final stage run eight
+# threads, the detailed router ten, beside the tile's five. Each count is
+# fixed, so that a run repeats.
+TOP_OPENROAD8  = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) TOP_TILE_VIEWS=$(TOP_EARLY_VIEWS) QT_QPA_PLATFORM=offscreen nice openroad -threads 8 -no_init -no_splash -exit
+TOP_OPENROAD10 = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) TOP_TILE_VIEWS=$(TOP_EARLY_VIEWS) QT_QPA_PLATFORM=offscreen nice openroad -threads 10 -no_init -no_splash -exit
 
 top-cts: top-place
 	@$(TOP_STAGE) $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/logs/6_cts.log \
-	    $(TOP_BUILD)/5_place.odb flow/stx_top/cts.tcl \
+	    $(TOP_BUILD)/5_place.odb flow/stx_top/cts.tcl flow/stx_top/wire_rc.tcl \
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
 	    $(TOP_OPENROAD8) flow/stx_top/cts.tcl
 
@@ -114,7 +124,7 @@ top-route: top-cts
 	@$(TOP_STAGE) $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/logs/7_route.log \
 	    $(TOP_BUILD)/6_cts.odb flow/stx_top/route.tcl \
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
-	    $(TOP_OPENROAD12) flow/stx_top/route.tcl
+	    $(TOP_OPENROAD10) flow/stx_top/route.tcl
 
 # ---- congestion
 # Global route of the clock-tree database as the route stage runs it, with
@@ -128,38 +138,37 @@ top-congestion: top-cts
 	    $(TOP_BUILD)/reports/congestion.png 100
 	@grep -A12 "Final congestion report" $(TOP_BUILD)/logs/congestion.log
 
-# ---- ECO on the routed database
-top-eco: top-route
-	@$(TOP_STAGE) $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/logs/7_eco.log \
-	    $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/stx_top/eco.tcl flow/common/eco.tcl \
-	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
-	    $(TOP_OPENROAD8) flow/stx_top/eco.tcl
+# ---- wire estimates
+# Placement and global-route parasitics of the clock-tree database, and
+# their R and C per micron of net outline by length (flow/stx_top/wire_rc.tcl
+# takes its values from this table).
+top-wires: top-cts
+	@$(TOP_STAGE) $(TOP_BUILD)/reports/wires/summary.txt $(TOP_BUILD)/logs/wires.log \
+	    $(TOP_BUILD)/6_cts.odb flow/stx_top/wires.tcl -- \
+	    env WIRES_ODB=$(TOP_BUILD)/6_cts.odb WIRES_OUT=$(TOP_BUILD)/reports/wires $(TOP_OPENROAD) flow/stx_top/wires.tcl
+	python3 scripts/wire_rc.py $(TOP_BUILD)/reports/wires/nets.tsv \
+	    placement=$(TOP_BUILD)/reports/wires/placement_slow.spef \
+	    global=$(TOP_BUILD)/reports/wires/global_slow.spef \
+	    $(if $(wildcard $(TOP_BUILD)/7_route.spef),extracted=$(TOP_BUILD)/7_route.spef)
 
 # ---- threshold swaps on the routed database
-# They follow the ECO stage, whose reroute buffers the nets that the
-# extracted wires take over the slew limit. Swaps move no pin, so they need
-# no new routing, and the final top is made from their database.
-top-vt: top-eco
+# The swaps read the tile's final views, in place of the clock-tree views
+# that the stages before them read. They move no pin, so they need no new
+# routing, and the final top is made from their database.
+top-vt: top-route tile-final-views
 	@$(TOP_STAGE) $(TOP_BUILD)/7_vt.odb $(TOP_BUILD)/logs/7_vt.log \
-	    $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.spef flow/stx_top/vt.tcl flow/common/vt_eco.tcl \
-	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
-	    $(TOP_OPENROAD8) flow/stx_top/vt.tcl
-
-# ---- repeaters on long critical wires
-top-fix: top-vt
-	@$(TOP_STAGE) $(TOP_BUILD)/7_fix.odb $(TOP_BUILD)/logs/7_fix.log \
-	    $(TOP_BUILD)/7_vt.odb $(TOP_BUILD)/7_vt.spef flow/stx_top/fix.tcl flow/common/eco.tcl \
-	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
-	    $(TOP_OPENROAD8) flow/stx_top/fix.tcl
+	    $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/stx_top/vt.tcl flow/common/vt_eco.tcl \
+	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FINAL_FILES) -- \
+	    env TOP_TILE_VIEWS=$(TOP_FINAL_VIEWS) $(TOP_OPENROAD8) flow/stx_top/vt.tcl
 
 # ---- final database and GDS
-TOP_ROUTED ?= 7_fix.odb
+TOP_ROUTED = 7_vt.odb
 
-top-final: top-fix
+top-final: top-vt
 	@$(TOP_STAGE) $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/logs/8_final.log \
 	    $(TOP_BUILD)/$(TOP_ROUTED) flow/stx_top/finish.tcl \
-	    $(TOP_VIEWS)/stx_tile.lef $(TOP_TILE_BUILD)/final/final.gds -- \
-	    env TOP_ROUTED=$(TOP_ROUTED) $(TOP_OPENROAD8) flow/stx_top/finish.tcl
+	    $(TOP_FINAL_VIEWS)/stx_tile.lef $(TOP_TILE_BUILD)/final/final.gds -- \
+	    env TOP_ROUTED=$(TOP_ROUTED) TOP_TILE_VIEWS=$(TOP_FINAL_VIEWS) $(TOP_OPENROAD8) flow/stx_top/finish.tcl
 
 # ---- checks
 top-pins: top-place

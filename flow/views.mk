@@ -26,7 +26,7 @@ VIEWS_FILES = $(VIEWS_OUT)/stx_top.gds $(VIEWS_OUT)/stx_top.lef \
               $(VIEWS_OUT)/stx_top.v $(VIEWS_OUT)/stx_tile.v \
               $(foreach level,stx_top stx_tile,$(VIEWS_OUT)/$(level)_slow.spef $(VIEWS_OUT)/$(level)_fast.spef) \
               $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/stx_top.$(mode).sdc) \
-              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/stx_top_$(corner).lib)
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/stx_top_$(corner).lib $(VIEWS_OUT)/stx_top_$(corner)_early.lib)
 
 .PHONY: views-check views-test
 .SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/sdc/$(mode)_pins.tsv)
@@ -92,10 +92,15 @@ $(VIEWS_OUT)/stx_top.%.sdc: $(VIEWS_WORK)/sdc/%_pins.tsv scripts/expand_sdc.tcl 
 	tclsh scripts/expand_sdc.tcl $* $< $@
 
 # ---- Liberty
-# Functional mode, one corner a session.
-$(VIEWS_OUT)/stx_top_%.lib: $(VIEWS_TOP_ODB) $(VIEWS_OUT)/stx_top_slow.spef $(VIEWS_OUT)/stx_top.func.sdc \
-                            $(VIEWS_TILE_VIEWS)/stx_tile_%.lib flow/views/liberty.tcl
+# Functional mode, one corner a session, which writes the late view and
+# then the early one.
+$(VIEWS_OUT)/stx_top_%_early.lib: $(VIEWS_TOP_ODB) $(VIEWS_OUT)/stx_top_slow.spef $(VIEWS_OUT)/stx_top.func.sdc \
+                                  $(VIEWS_TILE_VIEWS)/stx_tile_%.lib $(VIEWS_TILE_VIEWS)/stx_tile_%_early.lib \
+                                  flow/views/liberty.tcl flow/views/timing_model.tcl
 	$(call views_run,liberty_$*,$(VIEWS_ENV) VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views/liberty.tcl)
+
+$(VIEWS_OUT)/stx_top_%.lib: $(VIEWS_OUT)/stx_top_%_early.lib
+	@test -f $@
 
 # ==========================================================================
 # Read-back checks

@@ -5,7 +5,7 @@
 """Run from the project's root as:
 
     python3 scripts/check_views.py --views build/views --work build/views_work \\
-        --tile-views build/stx_tile/views [--only link pins sdc liberty]
+        --tile-views build/stx_tile/views [--only link pins sdc liberty] [--levels tile top]
 
 Exit status 0 means that every check asked for passed.
 """
@@ -19,14 +19,14 @@ import time
 
 TIMEOUT = 3600
 
-# The Liberty view against the netlist with its SPEF, port by port.
-# write_timing_model leaves the derates out, so the view is held to the
-# netlist timed without them, and its distance from the sign-off figures
-# (with them) is printed for each kind of port check. The view's input
-# constraints are scalars taken at the slew of the BUFx4 port driver and
-# its output delays come from tables of seven loads, so a faithful view
-# stays within 2 ps, far below any port budget.
-LIBERTY_TOLERANCE_PS = 2.0
+# The late and early Liberty views of each level against its netlist with
+# the SPEF, port by port, both with the 5% derates. A view may show no
+# more slack than the netlist. It may show up to 4 ps less, most of it on
+# input hold, where the early view counts half of each input's wire into
+# the pin's capacitance while the netlist's driver sees the wire through
+# its resistance.
+LIBERTY_OPTIMISM_PS  = 0.0
+LIBERTY_PESSIMISM_PS = 4.0
 
 # The standalone SDC against the sourced original, figure by figure.
 SDC_TOLERANCE_PS = 0.1
@@ -46,6 +46,10 @@ def parse():
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True, help="the build's work folder; checks write to its check/")
     parser.add_argument("--tile-views", required=True)
+    parser.add_argument("--tile-netlist", help="the tile's final netlist (default VIEWS/stx_tile.v)")
+    parser.add_argument("--tile-spef", help="the tile's SPEF (default VIEWS/stx_tile_slow.spef)")
+    parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=["tile", "top"],
+                        help="whose Liberty views the liberty check reads")
     parser.add_argument("--original", help="folder of the original SDC figures (default WORK/sdc)")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--only", nargs="+", default=["link", "pins", "sdc", "liberty"],
@@ -80,13 +84,13 @@ def tool_errors(text):
 # Netlist and abstract
 # ==========================================================================
 
-def netlist_ports(path):
-    """Ports of module stx_top, bit by bit, with their directions."""
+def netlist_ports(path, module="stx_top"):
+    """Ports of a module, bit by bit, with their directions."""
     ports = {}
     with open(path) as handle:
         inside = False
         for line in handle:
-            if re.match(r"\s*module\s+stx_top\b", line):
+            if re.match(rf"\s*module\s+{module}\b", line):
                 inside = True
                 continue
             if not inside:
@@ -147,7 +151,7 @@ def metal_level(layer):
     return int(match.group(1)) if match else None
 
 
-def wrapper(ports, path):
+def wrapper(ports, path, cell="stx_top", instance="u_top"):
     buses = {}
     for name, direction in ports.items():
         match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
@@ -160,7 +164,7 @@ def wrapper(ports, path):
         width = f"[{max(bits)}:{min(bits)}] " if bits else ""
         lines.append(f"  {direction} {width}{base};")
     connections = ", ".join(f".{base}({base})" for base in sorted(buses))
-    lines.append(f"  stx_top u_top ({connections});")
+    lines.append(f"  {cell} {instance} ({connections});")
     lines.append("endmodule")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -358,83 +362,290 @@ def check_sdc(arguments, folder):
 # Liberty
 # ==========================================================================
 
+def liberty_pins(path):
+    """Pins of the one cell of a Liberty file: direction, limits and arcs."""
+    pins = {}
+    stack = []
+    pin = None
+    arc = None
+    table = None
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            opened = re.match(r'^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$', line)
+            if opened:
+                group, name = opened.groups()
+                stack.append(group)
+                if group == "pin":
+                    pin = pins.setdefault(name, {"direction": None, "max_transition": None,
+                                                 "max_capacitance": None, "arcs": []})
+                elif group == "timing" and pin is not None:
+                    arc = {"type": None, "related": None, "tables": {}}
+                    pin["arcs"].append(arc)
+                elif arc is not None:
+                    table = arc["tables"].setdefault(group, {"index": [], "values": []})
+                continue
+            if line == "}":
+                if not stack:
+                    raise RuntimeError(f"{path}:{number}: unbalanced braces")
+                group = stack.pop()
+                if group == "pin":
+                    pin = None
+                elif group == "timing":
+                    arc = None
+                elif arc is not None:
+                    table = None
+                continue
+            attribute = re.match(r'^(\w+)\s*:\s*"?([^";]*)"?\s*;?$', line)
+            values = re.match(r'^(index_1|values)\s*\(\s*"([^"]*)"\s*\)\s*;?$', line)
+            if values and table is not None:
+                key = "index" if values.group(1) == "index_1" else "values"
+                table[key] = [float(word) for word in values.group(2).split(",")]
+            elif attribute and arc is not None and table is None:
+                if attribute.group(1) == "timing_type":
+                    arc["type"] = attribute.group(2)
+                elif attribute.group(1) == "related_pin":
+                    arc["related"] = attribute.group(2)
+            elif attribute and pin is not None and arc is None:
+                key, value = attribute.groups()
+                if key == "direction":
+                    pin["direction"] = value
+                elif key in ("max_transition", "max_capacitance"):
+                    pin[key] = float(value)
+    if stack:
+        raise RuntimeError(f"{path}: unbalanced braces")
+    return pins
+
+
+def check_liberty_text(late_path, early_path, ports):
+    """Limits on every signal pin, check tables up to the input limit, and
+    early clock-to-output arcs that are early."""
+    faults = []
+    late, early = liberty_pins(late_path), liberty_pins(early_path)
+    limits = []
+    split = 0
+    scalar = set()
+    for name in sorted(ports):
+        if name not in late or name not in early:
+            faults.append(f"{late_path}: no pin {name} in both views")
+            continue
+        for view, pins in (("late", late), ("early", early)):
+            pin = pins[name]
+            if ports[name] == "input" and pin["max_transition"] is None:
+                faults.append(f"{view} view: input {name} has no max_transition")
+            if ports[name] == "output" and pin["max_capacitance"] is None:
+                faults.append(f"{view} view: output {name} has no max_capacitance")
+            for arc in pin["arcs"]:
+                if arc["type"] not in ("setup_rising", "hold_rising") or pin["max_transition"] is None:
+                    continue
+                tops = [max(table["index"]) for table in arc["tables"].values() if table["index"]]
+                if not tops:
+                    scalar.add(name)
+                elif len(tops) != 2 or min(tops) < pin["max_transition"]:
+                    faults.append(f"{view} view: {name} {arc['type']} does not reach its "
+                                  f"max_transition of {pin['max_transition']:g} ps")
+        pin = late[name]
+        if pin["max_transition"] is not None and ports[name] == "input":
+            limits.append((name, "max_transition", pin["max_transition"]))
+        if pin["max_capacitance"] is not None and ports[name] == "output":
+            limits.append((name, "max_capacitance", pin["max_capacitance"]))
+        late_arcs = [arc for arc in late[name]["arcs"] if arc["type"] == "rising_edge"]
+        early_arcs = [arc for arc in early[name]["arcs"] if arc["type"] == "rising_edge"]
+        if len(late_arcs) != len(early_arcs):
+            faults.append(f"{name}: {len(late_arcs)} late and {len(early_arcs)} early clock-to-output arcs")
+            continue
+        for late_arc, early_arc in zip(late_arcs, early_arcs):
+            for table in ("cell_rise", "cell_fall"):
+                late_values = late_arc["tables"].get(table, {}).get("values", [])
+                early_values = early_arc["tables"].get(table, {}).get("values", [])
+                if not late_values or len(late_values) != len(early_values):
+                    faults.append(f"{name}: no {table} table in both views")
+                elif any(value > bound + 1e-3 for value, bound in zip(early_values, late_values)):
+                    faults.append(f"{name}: the early {table} is later than the late one")
+                elif early_values != late_values:
+                    split += 1
+    if not split and any(ports[name] == "output" for name in ports):
+        faults.append(f"{early_path}: every early clock-to-output arc equals the late one")
+    if scalar:
+        print(f"check_views: note: {late_path}: scalar checks, not compared, on {', '.join(sorted(scalar))}")
+    return faults, limits
+
+
+def netlist_figures(command, reference, inputs, environment, limits):
+    """The netlist's figures, timed again only when an input has changed."""
+    key = "\n".join(f"{os.path.realpath(path)} {os.path.getmtime(path) if os.path.exists(path) else 0}"
+                    for path in inputs) + "\n" + "\n".join(f"{a} {b} {c:g}" for a, b, c in limits)
+    stamp = reference + ".inputs"
+    if os.path.isfile(reference) and os.path.isfile(stamp) and open(stamp).read() == key:
+        return None
+    os.makedirs(os.path.dirname(reference), exist_ok=True)
+    limits_path = reference + ".limits"
+    with open(limits_path, "w") as handle:
+        for name, kind, value in limits:
+            handle.write(f"{{{name}}} {kind} {value:g}\n")
+    log = reference[:-4] + ".log"
+    status, text = run(command, log, dict(environment, VIEWS_LIMITS=limits_path))
+    if status != 0 or tool_errors(text) or not os.path.isfile(reference):
+        return f"the netlist session failed (exit {status}); see {log}"
+    with open(stamp, "w") as handle:
+        handle.write(key)
+    return None
+
+
 def check_liberty(arguments, folder):
     faults = []
-    netlist = os.path.join(arguments.views, "stx_top.v")
-    spef = os.path.join(arguments.views, "stx_top_slow.spef")
-    ports = netlist_ports(netlist) if os.path.isfile(netlist) else {}
+    for level in arguments.levels:
+        faults += [f"{level}: {fault}" for fault in check_level(arguments, folder, level)]
+    return faults
+
+
+def check_level(arguments, folder, level):
+    faults = []
+    tile_netlist = arguments.tile_netlist or os.path.join(arguments.views, "stx_tile.v")
+    tile_spef = arguments.tile_spef or os.path.join(arguments.views, "stx_tile_slow.spef")
+    if level == "top":
+        netlist = os.path.join(arguments.views, "stx_top.v")
+        spef = os.path.join(arguments.views, "stx_top_slow.spef")
+        views = arguments.views
+        inputs = [netlist, spef, tile_netlist, tile_spef]
+    else:
+        netlist, spef, views = tile_netlist, tile_spef, arguments.tile_views
+        inputs = [netlist, spef]
+    for path in inputs:
+        if not os.path.isfile(path):
+            return [f"{path} is missing"]
+    ports = netlist_ports(netlist, f"stx_{level}")
     if not ports:
-        return [f"{netlist}: no ports of stx_top found"]
-    wrapper(ports, os.path.join(folder, "wrapper.v"))
+        return [f"{netlist}: no ports of stx_{level} found"]
+    wrapper(ports, os.path.join(folder, f"wrapper_{level}.v"), f"stx_{level}")
     command = ["nice", "sta", "-threads", str(arguments.threads), "-no_init", "-no_splash", "-exit",
                "flow/views/boundary.tcl"]
     for corner in arguments.corners:
-        library = os.path.join(arguments.views, f"stx_top_{corner}.lib")
-        if not os.path.isfile(library):
-            faults.append(f"{library} is missing")
+        late = os.path.join(views, f"stx_{level}_{corner}.lib")
+        early = os.path.join(views, f"stx_{level}_{corner}_early.lib")
+        missing = [path for path in (late, early) if not os.path.isfile(path)]
+        if missing:
+            faults += [f"{path} is missing" for path in missing]
             continue
 
-        # The netlist's figures depend on the netlist, the SPEF and the
-        # tile's view alone, so a run on a spoilt Liberty view reuses them.
-        inputs = [netlist, spef, os.path.join(arguments.tile_views, f"stx_tile_{corner}.lib"),
-                  "flow/views/boundary.tcl", "flow/views/load_top.tcl"]
-        reference = os.path.join(arguments.work, "check", f"liberty_{corner}_netlist.tsv")
-        stamp = reference + ".inputs"
-        key = "\n".join(f"{os.path.realpath(path)} {os.path.getmtime(path) if os.path.exists(path) else 0}"
-                        for path in inputs)
-        fresh = (os.path.isfile(reference) and os.path.isfile(stamp) and open(stamp).read() == key)
-        if not fresh:
-            os.makedirs(os.path.dirname(reference), exist_ok=True)
-            environment = {"VIEWS_CORNER": corner, "VIEWS_SCOPE": "netlist", "VIEWS_FIGURES": reference,
-                           "VIEWS_TOP_NETLIST": netlist, "VIEWS_TOP_SPEF": spef,
-                           "VIEWS_TILE_VIEWS": arguments.tile_views}
-            log = os.path.join(os.path.dirname(reference), f"liberty_{corner}_netlist.log")
-            status, text = run(command, log, environment)
-            if status != 0 or tool_errors(text) or not os.path.isfile(reference):
-                faults.append(f"{corner}: the netlist session failed (exit {status}); see {log}")
-                continue
-            with open(stamp, "w") as handle:
-                handle.write(key)
-
-        figures = os.path.join(folder, f"liberty_{corner}_view.tsv")
-        environment = {"VIEWS_CORNER": corner, "VIEWS_SCOPE": "view", "VIEWS_FIGURES": figures,
-                       "VIEWS_LIB": library, "VIEWS_WRAPPER": os.path.join(folder, "wrapper.v")}
-        log = os.path.join(folder, f"liberty_{corner}_view.log")
-        status, text = run(command, log, environment)
-        if status != 0 or tool_errors(text) or not os.path.isfile(figures):
-            faults.append(f"{corner}: the view did not load or time (exit {status}); see {log}")
-            continue
-        warnings = [line for line in text.splitlines() if line.startswith("Warning") and "stx_top" in line]
-        faults += [f"{corner}: {line}" for line in warnings[:5]]
+        # ---- text of the views
         try:
-            netlist_figures, view_figures = read_figures(reference), read_figures(figures)
+            found, limits = check_liberty_text(late, early, ports)
         except RuntimeError as error:
             faults.append(str(error))
             continue
+        faults += [f"{corner}: {fault}" for fault in found[:20]]
+        if len(found) > 20:
+            faults.append(f"{corner}: and {len(found) - 20} more")
+
+        # ---- netlist
+        # The netlist's figures depend on the netlist, the SPEF and the
+        # limits alone, so a run on a spoilt timing arc reuses them.
+        reference = os.path.join(arguments.work, "check", f"liberty_{level}_{corner}_netlist.tsv")
+        environment = {"VIEWS_CORNER": corner, "VIEWS_LEVEL": level, "VIEWS_SCOPE": "netlist",
+                       "VIEWS_FIGURES": reference, "VIEWS_TOP_NETLIST": netlist, "VIEWS_TOP_SPEF": spef,
+                       "VIEWS_TILE_NETLIST": tile_netlist, "VIEWS_TILE_SPEF": tile_spef}
+        failure = netlist_figures(command, reference, inputs + ["flow/views/boundary.tcl", "flow/views/load_top.tcl"],
+                                  environment, limits)
+        if failure:
+            faults.append(f"{corner}: {failure}")
+            continue
+
+        # ---- views
+        figures = os.path.join(folder, f"liberty_{level}_{corner}_view.tsv")
+        environment = {"VIEWS_CORNER": corner, "VIEWS_LEVEL": level, "VIEWS_SCOPE": "view",
+                       "VIEWS_FIGURES": figures, "VIEWS_LIB": late, "VIEWS_EARLY_LIB": early,
+                       "VIEWS_WRAPPER": os.path.join(folder, f"wrapper_{level}.v")}
+        log = os.path.join(folder, f"liberty_{level}_{corner}_view.log")
+        status, text = run(command, log, environment)
+        if status != 0 or tool_errors(text) or not os.path.isfile(figures):
+            faults.append(f"{corner}: the views did not load or time (exit {status}); see {log}")
+            continue
+        warnings = [line for line in text.splitlines() if line.startswith("Warning") and f"stx_{level}" in line]
+        faults += [f"{corner}: {line}" for line in warnings[:5]]
+        try:
+            netlist_table, view_table = read_figures(reference), read_figures(figures)
+        except RuntimeError as error:
+            faults.append(str(error))
+            continue
+
+        # ---- annotation
+        unannotated = netlist_table.get(("annotation", "unannotated"))
+        if unannotated is None or int(unannotated):
+            faults.append(f"{corner}: {unannotated or 'an unknown number of'} loaded drivers of the netlist "
+                          f"without parasitics")
+
+        # ---- limits
+        watched = netlist_table.get(("limits", "watched"))
+        if limits and (watched is None or int(watched) == 0):
+            faults.append(f"{corner}: no cell on the port nets was checked against its limits")
+        over = [key for key in netlist_table if key[0] == "limits" and key[1] != "watched"]
+        for key in over[:10]:
+            faults.append(f"{corner}: at its view's limit, port {key[3]} takes {key[2]} over its "
+                          f"{key[1]} ({netlist_table[key]})")
+        if len(over) > 10:
+            faults.append(f"{corner}: and {len(over) - 10} more pins over their limits")
+
+        # ---- timing
         tables = {label: {key[1:]: value for key, value in table.items() if key[0] == label}
-                  for label, table in (("signoff", netlist_figures), ("nominal", netlist_figures),
-                                       ("view", view_figures))}
-        if not tables["nominal"] or not tables["view"]:
+                  for label, table in (("netlist", netlist_table), ("view", view_table))}
+        if not tables["netlist"] or not tables["view"]:
             faults.append(f"{corner}: no port figures; see {log}")
             continue
-        found, largest = compare(tables["nominal"], tables["view"], LIBERTY_TOLERANCE_PS)
-        timed = sum(1 for value in tables["nominal"].values() if value != "none")
-        print(f"check_views: liberty {corner}: {timed} port figures, largest difference from the "
-              f"netlist without derates {largest:.2f} ps (tolerance {LIBERTY_TOLERANCE_PS} ps)")
-        print(f"    {'check':12} {'ports':>5} {'view - netlist':>16} {'view - sign-off':>17}  (ps, worst port)")
+        found, largest = compare_bounds(tables["netlist"], tables["view"])
+        timed = sum(1 for value in tables["netlist"].values() if value != "none")
+        print(f"check_views: liberty {level} {corner}: {timed} port figures with derates, view less "
+              f"netlist from {largest[0]:+.2f} to {largest[1]:+.2f} ps (allowed {-LIBERTY_PESSIMISM_PS:+.2f} "
+              f"to {LIBERTY_OPTIMISM_PS:+.2f} ps), {len(limits)} port limits, "
+              f"{len(over)} pins over")
+        print(f"    {'check':12} {'ports':>5} {'least':>8} {'most':>8}  (view less netlist, ps)")
         for kind, delay, name in (("from", "max", "input setup"), ("from", "min", "input hold"),
                                   ("to", "max", "output setup"), ("to", "min", "output hold")):
-            keys = [key for key, value in tables["nominal"].items()
+            keys = [key for key, value in tables["netlist"].items()
                     if key[:2] == (kind, delay) and value != "none" and tables["view"].get(key, "none") != "none"]
             if not keys:
                 continue
-            nominal = max((float(tables["view"][key]) - float(tables["nominal"][key]) for key in keys), key=abs)
-            signoff = max(float(tables["view"][key]) - float(tables["signoff"][key]) for key in keys)
-            print(f"    {name:12} {len(keys):5} {nominal:+16.2f} {signoff:+17.2f}")
+            differences = [float(tables["view"][key]) - float(tables["netlist"][key]) for key in keys]
+            print(f"    {name:12} {len(keys):5} {min(differences):+8.2f} {max(differences):+8.2f}")
         faults += [f"liberty {corner}: {fault}" for fault in found[:20]]
         if len(found) > 20:
             faults.append(f"liberty {corner}: and {len(found) - 20} more")
     return faults
+
+
+def compare_bounds(reference, found):
+    """Faults where the view is optimistic or too pessimistic, a line for
+    each kind of port check and a few ports each, and the range of view
+    less netlist."""
+    faults = []
+    least, most = 0.0, 0.0
+    bad = {}
+    for key in sorted(set(reference) | set(found)):
+        name = " ".join(key)
+        before, after = reference.get(key), found.get(key)
+        if after is None:
+            faults.append(f"{name}: missing")
+            continue
+        if before is None:
+            faults.append(f"{name}: {after} where the netlist has no figure")
+            continue
+        if before == after == "none":
+            continue
+        if "none" in (before, after):
+            faults.append(f"{name}: {after} where the netlist has {before}")
+            continue
+        difference = float(after) - float(before)
+        least, most = min(least, difference), max(most, difference)
+        if difference > LIBERTY_OPTIMISM_PS:
+            bad.setdefault((key[0], key[1], "optimistic"), []).append((difference, key[2]))
+        elif difference < -LIBERTY_PESSIMISM_PS:
+            bad.setdefault((key[0], key[1], f"more than {LIBERTY_PESSIMISM_PS:g} ps pessimistic"),
+                           []).append((difference, key[2]))
+    for (kind, delay, verdict), ports in sorted(bad.items()):
+        ports.sort(key=lambda item: -abs(item[0]))
+        worst = ", ".join(f"{port} {difference:+.2f} ps" for difference, port in ports[:3])
+        faults.append(f"{kind} {delay}: {len(ports)} ports {verdict}, worst {worst}")
+    return faults, (least, most)
 
 
 def main():

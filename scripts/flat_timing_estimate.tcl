@@ -8,7 +8,6 @@ read_db $::env(FLAT_TOP_ODB)
 
 set corner_vts {LVT RVT SLVT}
 source flow/stx_top/libraries.tcl
-source flow/common/corners.tcl
 
 write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $::env(FLAT_ESTIMATE_DIR)/stx_top.v
 

@@ -2,9 +2,11 @@
 # views.tcl: abstract and Liberty views of the final tile
 # ==========================================================================
 
-# TILE_VIEW is lef, slow, fast or typical. Each Liberty view is written in
-# a session with its corner alone: with several loaded, every view gets
-# the slow clock-to-output.
+# TILE_VIEW is lef, slow, fast or typical. Each corner is written in a
+# session with its libraries alone, since with several corners loaded
+# every view gets the slow clock-to-output. A corner's session writes the
+# late view stx_tile_CORNER.lib and the early view
+# stx_tile_CORNER_early.lib, which differ in their clock-to-output arcs.
 set_thread_count 5
 set build $::env(TILE_BUILD)
 set view  $::env(TILE_VIEW)
@@ -52,4 +54,9 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $views/stx_tile_$view.spef
 read_spef $views/stx_tile_$view.spef
 
-write_timing_model -library_name stx_tile_$view -cell_name stx_tile $views/stx_tile_$view.lib
+# ---- views
+source flow/views/timing_model.tcl
+source flow/views/tile_limits.tcl
+# The top's SDC derates the tile's cell by 1.05 late and 0.95 early.
+block_views::write stx_tile stx_tile_$view $views/stx_tile_$view.lib $views/stx_tile_${view}_early.lib \
+    {*}[dict get $tile_limits $view] 1.05 0.95 [list read_spef $views/stx_tile_$view.spef] flow/stx_tile/views.tcl

@@ -26,18 +26,13 @@ export ADDITIONAL_LEFS = $(foreach name,$(FAKERAMS),$(PLATFORM_DIR)/lef/$(name).
 export ADDITIONAL_LIBS = $(foreach name,$(FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
-# The tile is a black box here, taken from its abstract and slow view
-# (make tile-views), so its RTL stays out. Before those exist, stand-ins of
-# the planned outline with the RTL's ports take their place.
-TOP_TILE_BUILD ?= build/stx_tile
-TILE_VIEWS = $(PROJECT_ROOT)/$(TOP_TILE_BUILD)/views
-ifeq ($(words $(wildcard $(TILE_VIEWS)/stx_tile.lef $(TILE_VIEWS)/stx_tile_slow.lib)),2)
+# The tile is a black box here, taken from its abstract and slow view in
+# the folder that flow/top.mk names: views of the tile after its clock
+# tree, or stand-ins with the RTL's ports.
+TOP_TILE_VIEWS ?= build/stx_tile/views_cts
+TILE_VIEWS = $(PROJECT_ROOT)/$(TOP_TILE_VIEWS)
 export ADDITIONAL_LEFS += $(TILE_VIEWS)/stx_tile.lef
-export ADDITIONAL_LIBS += $(TILE_VIEWS)/stx_tile_slow.lib
-else
-export ADDITIONAL_LEFS += $(PROJECT_ROOT)/build/stx_top/placeholder/stx_tile.lef
-export ADDITIONAL_LIBS += $(PROJECT_ROOT)/build/stx_top/placeholder/stx_tile.lib
-endif
+export ADDITIONAL_LIBS += $(firstword $(wildcard $(TILE_VIEWS)/stx_tile.lib) $(TILE_VIEWS)/stx_tile_slow.lib)
 
 # ---- synthesis
 export SYNTH_HDL_FRONTEND     = slang

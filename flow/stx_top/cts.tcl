@@ -10,7 +10,6 @@ file mkdir $reports
 read_db $build/5_place.odb
 set corner_vts {LVT RVT SLVT}
 source flow/stx_top/libraries.tcl
-source flow/common/corners.tcl
 read_sdc constraints/stx_top.common.tcl
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */*_ASAP7_75t_R */DFFHQx4* */SDF* */ICG*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -61,10 +60,14 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 # Trees
 # ==========================================================================
 
-# Clock wires are estimated on M5, whose resistance the platform's 51
-# ohm/um default overstates by more than twice. The tree builder balances
-# each tile's clock pin by the insertion delay in its Liberty view.
-set_wire_rc -clock -layer M5
+# The tree builder balances each tile's clock pin by the insertion delay
+# in its Liberty view. The clock wires are estimated from the M5 values
+# scaled by 1.2 in resistance and 1.15 in capacitance: on run X1 global
+# routing made the launch and capture latencies 12% longer than the M5
+# figures gave, while the per-net scales of flow/stx_top/wire_rc.tcl (1.8
+# and 1.25) made the tree 50% longer (run C1).
+source flow/stx_top/wire_rc.tcl
+set_wire_rc -clock -resistance 0.0232 -capacitance 0.197
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
@@ -102,6 +105,28 @@ foreach entry $sram_pins {
         [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# ---- tile clock pins
+# The tree reached each tile's clk pin over a shared leaf wire of about
+# 60 ps with 200 ps of slew (flat timing of run P3), while the tile was
+# closed with a BUFx4 at that pin. A buffer at each pin puts the long wire
+# ahead of the last common point and hands the tile a sharp edge.
+set dbu [$block getDbUnitsPerMicron]
+foreach cell [get_cells -filter "ref_name == stx_tile" *] {
+    set tile [get_full_name $cell]
+    set inst [$block findInst $tile]
+    set pin  [[$inst findITerm clk] getBBox]
+    set edge [$inst getBBox]
+    set x    [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    if {$x < ([$edge xMin] + [$edge xMax]) / 2.0 / $dbu} {
+        set x [expr {$x - 1.5}]
+    } else {
+        set x [expr {$x + 1.5}]
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $tile/clk] \
+        -location [list $x $y] -buffer_name ${tile}_clock_buffer -net_name ${tile}_clock
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -113,6 +138,41 @@ set ::clock_tree_built 1
 read_sdc constraints/stx_top.common.tcl
 estimate_parasitics -placement
 record_stage budgets
+
+# ---- tile clock latency
+# The tree builder balances a tile's pin by the insertion delay of its
+# view, but the register tree ended later than it planned: the tiles'
+# registers were 90 ps ahead of the mean register arrival at SS and 128 ps
+# at FF (run C1), which hold repair could not make up. Clock buffers go in
+# front of each tile's pin buffer until its registers are at most 20 ps
+# ahead at SS.
+set handle [open $tile_views/stx_tile_slow.lib]
+set text   [read $handle]
+close $handle
+if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+    set mean [mean_clock_arrival comp_clk slow]
+    foreach cell [get_cells -filter "ref_name == stx_tile" *] {
+        set tile [get_full_name $cell]
+        for {set stage 0} {$stage < 8} {incr stage} {
+            set arrival [sta::time_sta_ui [get_property [get_pins $tile/clk] arrival_max_rise]]
+            if {$arrival + $insertion >= $mean - 20} {
+                break
+            }
+            set driver [get_pins -of_objects [get_nets -of_objects [get_pins $tile/clk]] -filter "direction == output"]
+            set buffer [get_full_name [get_cells -of_objects $driver]]
+            set box    [[$block findInst $buffer] getBBox]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $buffer/A] \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 0.27}]] \
+                -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delay
+            estimate_parasitics -placement
+        }
+        puts [format "cts: %s registers at %.1f ps against a mean of %.1f ps at SS, %d delay buffers" \
+            $tile [expr {$arrival + $insertion}] $mean $stage]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+record_stage balance
 
 # ==========================================================================
 # Repair

@@ -8,7 +8,6 @@ set build $::env(TOP_BUILD)
 read_db $build/1_synth.odb
 set corner_vts {LVT RVT SLVT}
 source flow/stx_top/libraries.tcl
-source flow/common/corners.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

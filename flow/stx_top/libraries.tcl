@@ -2,28 +2,30 @@
 # libraries.tcl: macro and tile views for each corner of the top
 # ==========================================================================
 
-# Sets corner_extra_libs for flow/common/corners.tcl. The SRAMs have a
-# typical view only, which stands in at both corners under a 10% derate
-# (see constraints/stx_top.common.tcl). The tile has a view a corner once
-# make tile-views has run, and its placeholder until then.
+# The caller sets corner_vts for flow/common/corners.tcl, which this file
+# sources. The SRAMs have a typical view only, which stands in at both
+# corners under a 10% derate (see constraints/stx_top.common.tcl).
 set sram_libs {}
 foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
     lappend sram_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
 }
 
-set tile_build build/stx_tile
-if {[info exists ::env(TOP_TILE_BUILD)]} {
-    set tile_build $::env(TOP_TILE_BUILD)
-}
-set tile_views $tile_build/views
-if {[file exists $tile_views/stx_tile_slow.lib] && [file exists $tile_views/stx_tile_fast.lib]} {
-    set tile_slow $tile_views/stx_tile_slow.lib
-    set tile_fast $tile_views/stx_tile_fast.lib
-} else {
-    set tile_slow $::env(TOP_BUILD)/placeholder/stx_tile.lib
-    set tile_fast $::env(TOP_BUILD)/placeholder/stx_tile.lib
-}
+# TOP_TILE_VIEWS names the folder of the tile's views that this stage
+# reads (flow/top.mk): the clock-tree views, the final ones, or stand-ins
+# with one view for both corners.
+set tile_views $::env(TOP_TILE_VIEWS)
+set corner_extra_libs [dict create slow $sram_libs fast $sram_libs]
+source flow/common/corners.tcl
 
-set corner_extra_libs [dict create \
-    slow [concat $sram_libs [list $tile_slow]] \
-    fast [concat $sram_libs [list $tile_fast]]]
+# ---- tile
+# The late view serves setup and the early one hold, at each corner.
+foreach corner {slow fast} {
+    if {[file exists $tile_views/stx_tile.lib]} {
+        read_liberty -corner $corner $tile_views/stx_tile.lib
+    } elseif {[file exists $tile_views/stx_tile_${corner}_early.lib]} {
+        read_liberty -corner $corner -max $tile_views/stx_tile_$corner.lib
+        read_liberty -corner $corner -min $tile_views/stx_tile_${corner}_early.lib
+    } else {
+        error "libraries: no views of the tile in $tile_views"
+    }
+}

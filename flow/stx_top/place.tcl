@@ -10,7 +10,6 @@ file mkdir $reports
 read_db $build/4_scan.odb
 set corner_vts {LVT RVT SLVT}
 source flow/stx_top/libraries.tcl
-source flow/common/corners.tcl
 read_sdc constraints/stx_top.common.tcl
 
 # ---- cell choice
@@ -21,15 +20,49 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */*_ASAP7_75t_R */DFFH
 # ---- routing layers
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Clock wires are estimated on M5, whose resistance the platform's 51
-# ohm/um default overstates by more than twice.
-set_wire_rc -clock -layer M5
+source flow/stx_top/wire_rc.tcl
 
 # ==========================================================================
 # Global placement
 # ==========================================================================
 
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# ---- SRAM read pins
+# The SRAM views give a fixed clock-to-output delay whatever the load, so
+# the charge of a long read net shows only as wire delay, which repair
+# does not size for. Each read pin drives a buffer just outside the
+# macro's halo, and the buffer drives the net.
+set sram_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set read_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        set pin [$term getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+        if {$x < $middle / $dbu} {
+            set x [expr {[$box xMin] / double($dbu) - 3.0}]
+        } else {
+            set x [expr {[$box xMax] / double($dbu) + 3.0}]
+        }
+        set name [string map {. _ [ _ ] _} "[$inst getName]_[[$term getMTerm] getName]"]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name ${name}_read -net_name ${name}_pin
+        incr read_buffers
+    }
+}
+puts "place: $read_buffers SRAM read pins buffered"
 
 estimate_parasitics -placement
 
@@ -40,11 +73,11 @@ estimate_parasitics -placement
 # Every port gets a buffer of its own next to its pin.
 buffer_ports -inputs -outputs
 
-# Margins: extraction of run P3 read 40.7 fF of wire on the 120 um net
-# _11767_ (u_feeder.high_entry_low[158] to five loads), about 1.6 times what
-# the layer values used here give, and 15 pins ended over the slew limit
-# (worst 418 ps). Long nets are buffered here, while cells can still move.
-repair_design -slew_margin 35 -cap_margin 25
+# Margins: the wire values above sit within 14% of the global routes'
+# capacitance in every length class, and at most 10% under their
+# resistance from 20 um up. Long nets are buffered here, while cells can
+# still move.
+repair_design -slew_margin 20 -cap_margin 15
 
 repair_tie_fanout -separation 0 */TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0 */TIEHIx1_ASAP7_75t_L/H
@@ -53,10 +86,10 @@ repair_tie_fanout -separation 0 */TIEHIx1_ASAP7_75t_L/H
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 
 # Timing repair can leave a slew just over the limit on the nets it sized.
-repair_design -slew_margin 35 -cap_margin 25
+repair_design -slew_margin 20 -cap_margin 15
 
 # ==========================================================================
 # Detailed placement

@@ -2,7 +2,7 @@
 # route.tcl: top global and detailed routing, extracted figures
 # ==========================================================================
 
-set_thread_count 12
+set_thread_count 10
 set build   $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -10,7 +10,6 @@ file mkdir $reports
 read_db $build/6_cts.odb
 set corner_vts {LVT RVT SLVT}
 source flow/stx_top/libraries.tcl
-source flow/common/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/stx_top.common.tcl
 set_propagated_clock [all_clocks]

@@ -8,7 +8,6 @@ set build $::env(TOP_BUILD)
 read_db $build/3_pdn.odb
 set corner_vts {LVT RVT SLVT}
 source flow/stx_top/libraries.tcl
-source flow/common/corners.tcl
 read_sdc constraints/stx_top.common.tcl
 source flow/common/scan.tcl
 

@@ -1,17 +1,18 @@
 # ==========================================================================
-# tile_views.tcl: abstract and Liberty views of the placed tile
+# tile_views.tcl: abstract and Liberty views of the unrouted tile
 # ==========================================================================
 
-# TILE_VIEW is lef, slow, fast or typical. Each Liberty view is written in
-# a session with that corner alone, because with several corners loaded
-# every view gets the slow clock-to-output.
+# TILE_VIEW is lef, slow, fast or typical. Each corner is written in a
+# session with its libraries alone, because with several corners loaded
+# every view gets the slow clock-to-output. A corner's session writes the
+# late and the early view, as flow/stx_tile/views.tcl does for the final
+# tile.
 set_thread_count 4
 set view   $::env(TILE_VIEW)
-set views  $::env(TOP_TILE_BUILD)/views
-set placed $::env(TOP_TILE_BUILD)/5_place.odb
+set views  $::env(TILE_VIEW_DIR)
 file mkdir $views
 
-read_db $placed
+read_db $::env(TILE_VIEW_ODB)
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views/stx_tile.lef
@@ -44,7 +45,22 @@ foreach line [split $text \n] {
     }
 }
 close $copy
+
+# After the tree, the views carry the tile's clock latency.
+set tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 estimate_parasitics -placement
-write_timing_model -library_name stx_tile_$view -cell_name stx_tile $views/stx_tile_$view.lib
+
+# ---- views
+# The top's SDC derates the tile's cell by 1.05 late and 0.95 early.
+source flow/views/timing_model.tcl
+source flow/views/tile_limits.tcl
+block_views::write stx_tile stx_tile_$view $views/stx_tile_$view.lib $views/stx_tile_${view}_early.lib \
+    {*}[dict get $tile_limits $view] 1.05 0.95 {estimate_parasitics -placement} flow/stx_top/tile_views.tcl

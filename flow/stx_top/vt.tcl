@@ -7,14 +7,11 @@ set build   $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-# The threshold swaps follow the ECO stage, whose reroute added the
-# buffers that slew needed on the extracted wires.
-read_db $build/7_eco.odb
+read_db $build/7_route.odb
 set corner_vts {LVT RVT SLVT}
 source flow/stx_top/libraries.tcl
-source flow/common/corners.tcl
-read_spef -corner slow $build/7_eco.spef
-read_spef -corner fast $build/7_eco.spef
+read_spef -corner slow $build/7_route.spef
+read_spef -corner fast $build/7_route.spef
 set ::clock_tree_built 1
 read_sdc constraints/stx_top.common.tcl
 set_propagated_clock [all_clocks]

@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # Each corner is written in a session of its own: with several corners
-# loaded, every view gets the slow delays.
+# loaded, every view gets the slow delays. The session writes the late
+# view stx_top_CORNER.lib and the early view stx_top_CORNER_early.lib.
 set_thread_count $::env(VIEWS_THREADS)
 set corner $::env(VIEWS_CORNER)
 set output $::env(VIEWS_OUT)
@@ -25,18 +26,20 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
     read_liberty $lib_dir/$macro.lib
 }
-read_liberty $::env(VIEWS_TILE_VIEWS)/stx_tile_$corner.lib
+read_liberty -max $::env(VIEWS_TILE_VIEWS)/stx_tile_$corner.lib
+read_liberty -min $::env(VIEWS_TILE_VIEWS)/stx_tile_${corner}_early.lib
 
 # ---- constraints
-# The standalone functional SDC with the port driver kept off the clock
-# ports: write_timing_model would count a clock port's driving cell into
-# every arc, and the chip drives the clocks itself.
+# The standalone functional SDC without its port driver, since the chip
+# drives the ports itself. write_timing_model would count a clock port's
+# driving cell into every arc, and the input checks are timed against
+# the slew at the pin.
 set source [open $output/stx_top.func.sdc]
 set text   [read $source]
 close $source
-set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $text {\1[all_inputs -no_clocks]} text]
+set count [regsub -all -line {^set_driving_cell .*$} $text {} text]
 if {$count != 1} {
-    error "$output/stx_top.func.sdc: $count driving-cell lines on all inputs, one expected"
+    error "$output/stx_top.func.sdc: $count driving-cell lines, one expected"
 }
 set sdc $work/stx_top_liberty_$corner.sdc
 set copy [open $sdc w]
@@ -45,6 +48,26 @@ close $copy
 read_sdc $sdc
 
 # ---- parasitics
-read_spef $output/stx_top_slow.spef
+# VIEWS_ESTIMATE takes placement estimates in place of the SPEF, for a
+# trial on a database that has not been routed.
+if {[info exists ::env(VIEWS_ESTIMATE)]} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set parasitics {estimate_parasitics -placement}
+} else {
+    set parasitics [list read_spef $output/stx_top_slow.spef]
+}
+eval $parasitics
 
-write_timing_model -library_name stx_top_$corner -cell_name stx_top $output/stx_top_$corner.lib
+# ---- views
+# max_transition of every data input and of the clock inputs (ps) and
+# max_capacitance of every output (fF) by corner, from the top's first and
+# last cells (integration notes, section 2.4). The views expect the chip to
+# derate the block's cell by 1.05 late and 0.95 early.
+set limits {
+    slow    {200 150 30}
+    typical {200 150 30}
+    fast    {200 150 30}
+}
+source flow/views/timing_model.tcl
+block_views::write stx_top stx_top_$corner $output/stx_top_$corner.lib $output/stx_top_${corner}_early.lib \
+    {*}[dict get $limits $corner] 1.05 0.95 $parasitics flow/views/liberty.tcl
