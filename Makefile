@@ -67,8 +67,7 @@ check-pins: top-floorplan
 # ==========================================================================
 
 # make -k signoff rebuilds both levels to GDS, then runs the sign-off
-# command on each and the project's own checks on the final databases. The
-# top is made by a second make, which then finds the tile's final views.
+# command on each and the project's own checks on the final databases.
 SIGNOFF_OUT  ?= build/signoff
 FINAL_TILE    = $(TILE_BUILD)/final
 FINAL_TOP     = $(TOP_BUILD)/final
@@ -105,14 +104,18 @@ release:
 	$(MAKE) signoff-tile SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE_OUT)
 	$(MAKE) signoff-top SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE_OUT)
 
-# Order: the tile's sign-off runs beside the top's flow, which needs only
-# the tile's views. The top's sign-off starts once the tile's has passed,
-# since it counts each tile copy with the power of the tile's own run and
-# its levels check needs that run's PASS. The own checks and the top's
-# hand-off views run beside the top's sign-off; the drop sum and the
+# Order: the top's stages through routing run beside the tile's routing
+# and ECO, on views of the tile's clock tree. The tile's sign-off runs
+# beside the top's last stages, and the top's starts once the tile's has
+# passed, since it counts each tile copy with the power of the tile's own
+# run and its levels check needs that run's PASS. The own checks and the
+# top's hand-off views run beside the top's sign-off; the drop sum and the
 # views' read-back read what those runs wrote.
-.PHONY: signoff-top-after-tile own-checks-final views-final
-signoff-top-after-tile: signoff-tile top-final
+.PHONY: signoff-tile-final signoff-top-after-tile own-checks-final views-final
+signoff-tile-final: tile-final-views
+	$(MAKE) signoff-tile
+
+signoff-top-after-tile: signoff-tile-final top-final
 	$(MAKE) signoff-top
 
 own-checks-final: top-final
@@ -122,7 +125,6 @@ views-final: top-final
 	$(MAKE) views
 
 signoff:
-	$(MAKE) tile-final-views
 	status=0; \
 	$(MAKE) -k -j 4 signoff-top-after-tile own-checks-final views-final || status=1; \
 	$(MAKE) -k ir-sum views-check $(FINAL_CHECKS) || status=1; \
