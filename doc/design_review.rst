@@ -175,6 +175,32 @@ top's flow.
        and 6.5 ps worse for hold in flat timing than alone.
      - moderate
      - A clock buffer next to each tile's ``clk`` pin, placed by the top's
-       ECO stage.
+       clock-tree stage (by its ECO stage up to release 1.0).
      - flat timing of the final top (``make flat-timing``)
-
+   * - CL-4
+     - The tile's Liberty views set no slew limit on its inputs, so the
+       top's repair let 500 of the 3,928 tile inputs see edges over 320 ps
+       (up to 878 ps), and flat timing read -76.1 ps into ``u_tile7``.
+     - serious
+     - Every input of the tile's views carries a max_transition (300 ps,
+       250 ps at ``clk``) and every output a max_capacitance (30 fF), from
+       the tile's first and last cells (integration notes, section 2.4).
+     - ``make views-check`` on the tile's views; the top's repair and
+       electrical check on them (run C2)
+   * - CL-5
+     - The Liberty views wrote one late clock-to-output arc that also
+       served hold, and no derate, so the top read hold from a tile up to
+       15 ps better at FF than the netlist gives.
+     - moderate
+     - A late and an early view a corner, derated, written by
+       ``flow/views/timing_model.tcl``; the top's flow reads the early one
+       for hold.
+     - ``make views-check`` and ``make views-test`` (tile level)
+   * - CL-6
+     - The SRAM views give a fixed clock-to-output delay, so a long read
+       net showed only as wire delay, which repair did not size for
+       (240 ps for 62 fF, run P4).
+     - moderate
+     - Each SRAM read pin drives a buffer placed beside the macro at
+       placement.
+     - the top's placement stage (1,634 pins, runs C1 and C2)

@@ -273,6 +273,46 @@ give.
      - 0
      - --
      - --
+   * - X1
+     - stx_top
+     - clock tree on the tile's stand-in views (release 1.0's flow), and a global route of it
+     - -67.6 (global route)
+     - -2,977.3
+     - -44.0 (global route)
+     - --
+     - --
+     - --
+     - 71,901
+   * - T6
+     - stx_tile
+     - detailed route from an empty build folder (flow unchanged), then its ECO stage, which had not ended when this table was written
+     - +3.4 (func); -38.9 with scan_en free
+     - 0 (func)
+     - +7.4
+     - --
+     - --
+     - --
+     - 33,870
+   * - C1
+     - stx_top
+     - clock tree on the tile's clock-tree views, global route
+     - -201.7 (global route)
+     - -3,539.0
+     - -41.6 (global route)
+     - --
+     - --
+     - --
+     - 79,747
+   * - C2
+     - stx_top
+     - C1 with the clock wires re-estimated: clock tree, the route stage's repair; its detailed route had not ended when this table was written
+     - -67.7 (route stage's repair)
+     - -455.2
+     - -4.5
+     - --
+     - --
+     - --
+     - 79,276
 
 2. Records
 ==========
@@ -292,3 +332,4 @@ The runs that decided something have a record of their own:
 - ``stx_top_rebuild.rst``: the top rebuilt on the tile of run T3, with the new mesh and bump feed (runs P3, S8, S9, S10).
 - ``stx_closure.rst``: closure of both levels from one chain (runs T5, S11, P4, S12).
 - ``stx_release.rst``: the top-fix stage and release 1.0 (runs P5, S13, R13).
+- ``stx_chain.rst``: repair before routing, the top beside the tile, and the wire measurement (runs X1, T6, C1, C2).

@@ -61,13 +61,8 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 # ==========================================================================
 
 # The tree builder balances each tile's clock pin by the insertion delay
-# in its Liberty view. The clock wires are estimated from the M5 values
-# scaled by 1.2 in resistance and 1.15 in capacitance: on run X1 global
-# routing made the launch and capture latencies 12% longer than the M5
-# figures gave, while the per-net scales of flow/stx_top/wire_rc.tcl (1.8
-# and 1.25) made the tree 50% longer (run C1).
+# in its Liberty view.
 source flow/stx_top/wire_rc.tcl
-set_wire_rc -clock -resistance 0.0232 -capacitance 0.197
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
@@ -154,7 +149,7 @@ if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+
     foreach cell [get_cells -filter "ref_name == stx_tile" *] {
         set tile [get_full_name $cell]
         for {set stage 0} {$stage < 8} {incr stage} {
-            set arrival [sta::time_sta_ui [get_property [get_pins $tile/clk] arrival_max_rise]]
+            set arrival [get_property [get_pins $tile/clk] arrival_max_rise]
             if {$arrival + $insertion >= $mean - 20} {
                 break
             }

@@ -9,26 +9,31 @@ segment height. It is implemented on ASAP7 as one top level, `stx_top`, with
 ten SRAM macros and eight instances of one hardened segment-cost tile,
 `stx_tile`, at a 1.2 GHz compute clock and a 600 MHz fabric clock.
 
-![routed top level](runs/images/stx_top_route.png)
+![top level after placement, run C1: tiles west and east, SRAMs in the spine, signal pins on the south edge](runs/images/stx_top_place_c1.png)
 
-**Status: release 1.0, with figures from commit 6a18046. The tile is signed off, the top
-is not.** `make -k signoff` in a clean work tree of that commit (run S13,
-`runs/stx_release.rst`) found every stage of both levels current but the
-top's final, and ran the own checks and the hand-off views. The top's
-sign-off then ran with `--record`, and `signoff run --release` on both
-levels (run R13). The tile passes with the
-release bars (SIGNOFF PASS, 28 checks). The top fails on two items: setup
-at SS by 12.5 ps on one path from a prefix SRAM to the hub, and the VSS
-drop (1.508% against its 1.5% share). Flat timing across both levels and
-the read-back of the Liberty views also fail. Each open item is listed at
-the end and in `signoff/pending`. The RTL is frozen (see RTL freeze).
+The picture is the top after placement on the present flow (run C1), with
+the eight tiles, the SRAM macros of the spine and the south pin edge; the
+routed top of release 1.0 is `runs/images/stx_top_route.png`.
+
+**Status: release 1.0 stands, with figures from commit 6a18046. The tile is
+signed off, the top is not, and release 1.1 has not been made.** Release
+1.0's runs (S13 and R13, `runs/stx_release.rst`) give the figures of the
+table below. Since then the top's flow repairs ahead of detailed routing
+and runs beside the tile on views of the tile's clock tree, the rerouting
+ECO stages have left the chain, and the Liberty views of both levels carry
+input slew and output load limits, derates and early arcs
+(`runs/stx_chain.rst`). On that flow the top has been built to its route
+stage (run C2), which entered detailed routing 67.7 ps short of setup at
+SS; no sign-off run has been made on it. Each open item is listed at the
+end and in `signoff/pending`. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with what was
-measured. Each figure names the run that gave it and the commit it was
-made from; runs are listed in `runs/runs.rst`. Figures that rest on the
-SRAMs' typical-only views are estimates.
+measured at release 1.0. Each figure names the run that gave it and the
+commit it was made from; runs are listed in `runs/runs.rst`. Figures that
+rest on the SRAMs' typical-only views are estimates. The present flow no
+longer rebuilds release 1.0's top.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -116,30 +121,51 @@ counts as signed off.
 make ci
 ```
 
-This is what continuous integration runs (`.ci/run`), in three lanes side
-by side; a clean clone run took 815 s (commit 28e0be6, beside a sign-off
-run).
-It runs the model's
-unit tests, the unit benches, the turnaround test, the four-state reset
-simulation on the RTL, `signoff run --only
+This is what continuous integration runs (`.ci/run`), in four lanes side
+by side; a clean clone run took CI_TIME. It runs the model's unit
+tests, the unit benches (the stage-hash test among them), the turnaround
+test, the four-state reset simulation on the RTL, `signoff run --only
 lock,design,bench,mutants,coverage` on the top, the tile flow through
 placement with its floorplan check and threshold share, `signoff run
---early` on both levels, and the pin-order check. It prints `N passed, N
-failed` and fails when a step fails.
+--early` on both levels, and the pin-order check. The top's lane takes
+stand-ins of the tile's views, so that it need not wait for the tile's
+lane. It prints `N passed, N failed` and fails when a step fails.
 
 ## Flow and sign-off
 
-`make -k signoff` rebuilds both levels from a clean checkout to GDS and
-runs the sign-off command on each level and the project's own checks on
-the final databases, builds the hand-off views and adds the drop of both
-levels. From an empty build folder it takes about six hours at the pinned
-thread counts (tile route 80 minutes and ECO 75, top route 80, ECO 126 and
-`top-fix` 56, both sign-off runs side by side 50). On the build folders of
-S13, with only the top's final stage stale, the final stage, own checks,
-views and read-back took 63 minutes, and the top's sign-off run 51. A stage runs again when its
-command or the content of an input changes. The synthesis commands name
-the checkout's absolute path, so a build folder serves only the checkout
-that made it. Its stages can also be made one at a time.
+`make -k signoff` rebuilds both levels from a clean checkout to GDS, runs
+the sign-off command on each level and the project's own checks on the
+final databases, builds the hand-off views and adds the drop of both
+levels. The top's stages through routing read views of the tile after its
+clock tree (`make tile-views`), so they run beside the tile's routing and
+ECO; the tile's abstract is the same at both stages, since its pins are
+fixed at its floorplan and its abstract blocks M1 to M6 over the whole
+outline. The threshold swaps, the final stage and sign-off read the tile's
+final views. The tile's sign-off runs beside the top's flow, and the top's
+starts once the tile's has passed, so that each tile copy counts with its
+own run's power. `runs/stx_chain.rst` gives the reasons.
+
+A stage runs again when its command or the content of an input changes.
+The checkout's own path is left out of the hash, so a checkout in another
+folder finds the same stages current on one build folder. Each stage adds
+its time to `stage_times.tsv` in its output's folder. The times of the
+chain in an empty build folder, with the top beside the tile on the
+15-core machine (runs T6, C1 and C2), are given in the table below; the
+tile's ECO and the top's detailed route had not ended when it was
+written.
+
+| Stage | Time (s) | Stage | Time (s) |
+|---|---|---|---|
+| tile synthesis | 145 | top: tile's clock-tree views | 335 |
+| tile floorplan, grid, scan | 72 | top synthesis | 200 |
+| tile placement | 442 | top floorplan, grid, scan | 356 |
+| tile clock tree | 231 | top placement | 2,055 |
+| tile route | 9,451 | top clock tree | 634 |
+| tile ECO | not ended | top route | not ended |
+
+The tile's route took 71 minutes alone on release 1.0's flow and 9,451 s
+here, beside the top's stages and trial runs, so a chain within 5 hours
+has not been shown.
 
 A release is made in two steps, since the sign-off command records
 figures only in a run without the release bars:
@@ -151,8 +177,10 @@ make release
 
 | Target | Stage |
 |---|---|
-| `make tile-final-views` | tile from RTL to GDS (synthesis, floorplan, grid, scan, placement, clock tree, route, ECO, fill, stream) and its LEF and one Liberty view a corner |
-| `make top-final` | top from RTL to GDS on the tile's views (the same stages, with `top-cts`, `top-route`, the rerouting ECO stage `top-eco`, which also buffers each tile's clock pin, the threshold-swap stage `top-vt`, and `top-fix`, which splits long wires on near-critical paths and into the tiles' inputs) |
+| `make tile-final-views` | tile from RTL to GDS (synthesis, floorplan, grid, scan, placement, clock tree, route, ECO, fill, stream), its LEF, and a late and an early Liberty view a corner |
+| `make tile-views` | the tile's LEF and Liberty views from its clock-tree database, which the top's stages through routing read |
+| `make top-final` | top from RTL to GDS (synthesis, floorplan, grid, scan, placement with a buffer at each SRAM read pin, clock tree with a buffer at each tile's clock pin, route, the threshold swaps `top-vt` on the tile's final views, fill and stream) |
+| `make top-wires` | placement and global-route parasitics of the top's clock-tree database, and their R and C per micron by net length (`scripts/wire_rc.py`) |
 | `make top-congestion` | the top's global route on the clock-tree database, the router's table and a congestion map |
 | `make signoff-tile`, `make signoff-top` | the full sign-off run of one level |
 | `make release` | `signoff run --release` on both levels, into `build/signoff/release` |
@@ -177,7 +205,7 @@ Each was seen to fail once on a bad input, as the table notes.
 | `make floorplan-top` | top aspect 1.25:1 long edge south, macros placed and oriented, channels at most 12 um, signal layers M2 to M7, south-edge pin order | a widened channel, a turned tile, a tall die, a moved pin, a wire on M8 |
 | `make check-pins` | the south-edge pin order of `flow/pin_order.txt` | two clock pins swapped |
 | `make ir-sum` | top drop plus tile drop a rail at most 2%, the top within 1.5% and the tile within 0.5% | excerpts with a level over its share, an unreadable drop, a check not run or missing (`tests/ir_sum/run.sh`) |
-| `make views-check` | the views link in OpenROAD, the LEF's pin order, each standalone SDC against its sourced original, each Liberty view against the netlist's boundary timing | a moved pin, a dropped pin, a dropped arc, a moved port budget (`make views-test`) |
+| `make views-check` | the views link in OpenROAD, the LEF's pin order, each standalone SDC against its sourced original, each late and early Liberty view of both levels against flat netlist timing with the derates, and the port limits of the views | a moved pin, a dropped pin, a dropped arc, a moved port budget, a missing slew limit, late arcs as early ones, arcs 5% short, raised port limits (`make views-test`) |
 
 The SDC sets no `set_max_transition -clock_path`, so no clock-slew script
 of the project's own is needed; clock slew is judged by the sign-off
@@ -185,40 +213,40 @@ command's electrical check.
 
 ## Open items
 
-The items below are open at release 1.0 (runs S13 and R13, commit
-6a18046). Those that sign-off judges are also rows of `signoff/pending`;
-`runs/stx_release.rst` gives each cause.
+The items below are open. Those that sign-off judges are also rows of
+`signoff/pending`. `runs/stx_release.rst` gives the causes at release 1.0
+and `runs/stx_chain.rst` those of the present flow.
 
-- Top setup at SS in the functional mode: -12.5 ps on 1 of 29,408
-  endpoints, from `u_sram_prefix3.u_macro/rd_out[109]` to
-  `u_hub.g_half[1].u_half.end_q[109]`. The `top-fix` stage buffered that
-  read pin, and the buffer drives 43.4 fF to hub half 1 with 106 ps to the
-  next gate. A second pass of the stage, with a repeater on that wire, was
-  not run. P4 missed by 33.5 ps on two paths.
-- Top VSS drop 1.508% against the top's 1.5% share (VDD 1.17%). The sum
-  with the tile's drop is 1.80%, within the specification's 2%, but
-  `make ir-sum` fails on the share. The grid and bumps were not changed.
-- Tile inputs: 500 of the 3,928 tile inputs see an edge over the cells'
-  320 ps limit (up to 878 ps), which neither the top's repair nor its
-  sign-off judges, since the tile's Liberty views set no slew limit on
-  their inputs. Flat timing counts 501 pins over their limit at SS, most of
-  them the hold buffers behind those inputs, and -76.1 ps of setup into
-  `u_tile7/in_end[94]`. The fix is a max_transition on every input of the
-  tile's views and a top rebuilt from placement on them; a split of the
-  inputs on the routed top was tried and stopped (`runs/stx_release.rst`,
-  section 3).
-- Flat hold at FF reads -8.9 ps at a scan input port, where the flat
-  session counts the port budget from a tile register's clock pin; the
-  top's own sign-off meets hold.
-- The Liberty views (the tile's, and the top's hand-off views) carry no
-  derate, since `write_timing_model` leaves the SDC's 5% out, and each output
-  has only a late clock-to-output arc, which also serves hold.
-  `make views-check` fails on this; `doc/integration.rst` gives the margins.
-- The top's router ended `top-fix` with 3,297 markers after its last
-  iteration (2,506 after the ECO stage of P4); the sign-off routing, DRC
-  and LVS checks pass on the final GDS.
-- The chain has not been run from an empty build folder, and a build
-  folder serves only the checkout path that made it.
+- Top setup. Release 1.0 misses by 12.5 ps at SS on one path (P5, S13).
+  The present flow's top (C2) entered detailed routing 67.7 ps short. Its
+  worst paths are the hub's control fan-out into hub half 1 and the prefix
+  SRAMs' reads into it, whose capturing registers were clocked 80 to 120 ps
+  before their launches at global route. A copy of those controls for
+  each hub half and a shallower register tree are the next steps.
+- The placement and CTS estimates now match the global routes within
+  about 10% per micron, but the figures at CTS and at global route still
+  part by 128 ps (C2), against about 20 ps aimed for.
+- Top VSS drop 1.508% against the top's 1.5% share at release 1.0 (VDD
+  1.17%). The bump feed and the tile's grid are the same on both rails;
+  the drop maps of a new top have not been read, and the grid is
+  unchanged.
+- Tile inputs. The tile's views now limit every input's slew (300 ps,
+  250 ps at `clk`), and the top's repair keeps to it but for one input at
+  C2's clock tree (317.8 ps); release 1.0's top had 500 inputs over 320 ps.
+  Flat timing has not run on the present flow.
+- Flat hold at FF read -8.9 ps at a scan input port at release 1.0, where
+  the flat session counts the port budget from a tile register's clock
+  pin; which reference is right is not settled.
+- The sign-off command's `[[macro]]` entry takes one Liberty file a
+  corner and no early view, so the top's sign-off times hold from a tile
+  output with the late clock-to-output arc (pending row `tile_early_views`,
+  a fault of the command). Flat timing judges those paths.
+- The top's hand-off views have not been built on the present flow; the
+  tile's views pass `make views-check` on its clock-tree database, not yet
+  on its final one.
+- The chain has not been run whole from an empty build folder on the
+  present flow. On the loaded machine the tile's route took 9,451 s beside
+  the top's stages (T6), against 71 minutes alone.
 - Top IR drop and power rest on the SRAMs' typical-only views and are
   estimates.
 - The four-state simulation runs on a copy of the RTL rewritten by
