@@ -285,7 +285,7 @@ give.
      - 71,901
    * - T6
      - stx_tile
-     - detailed route from an empty build folder (flow unchanged), then its ECO stage, which had not ended when this table was written
+     - detailed route from an empty build folder (flow unchanged); its ECO then gave -36.6 ps with scan_en free, +8.3 ps func, +7.7 ps hold, 33,875 cells, as T5
      - +3.4 (func); -38.9 with scan_en free
      - 0 (func)
      - +7.4
@@ -305,12 +305,12 @@ give.
      - 79,747
    * - C2
      - stx_top
-     - C1 with the clock wires re-estimated: clock tree, the route stage's repair; its detailed route had not ended when this table was written
-     - -67.7 (route stage's repair)
-     - -455.2
-     - -4.5
-     - --
-     - --
+     - C1 with the clock wires re-estimated: clock tree, route stage with repair at global route, detailed route, extraction
+     - -112.9 (extracted); -67.7 at the route stage's repair
+     - -3,319.8
+     - -5.4
+     - 0
+     - 0
      - --
      - 79,276
 

@@ -25,13 +25,13 @@ Run     What it is
 X1      the top of release 1.0's flow on the tile's stand-in views,
         to CTS, and a global route of its clock-tree database
         (``flow/stx_top/wires.tcl``): the wire measurement of section 3
-T6      the tile from RTL through its route stage and into its ECO
-        stage, flow unchanged
+T6      the tile from RTL through its ECO, final stage and views, flow
+        unchanged
 C1      the new top flow (sections 2 to 5) on views of the tile's
         clock-tree database, to CTS and a global route
 C2      C1's placement with the clock-wire estimate corrected
-        (section 3): CTS again, then the route stage, whose detailed
-        routing had not ended when this record was written
+        (section 3): CTS again, then the route stage with its
+        extraction
 ======  ==============================================================
 
 2. Chain
@@ -65,10 +65,13 @@ floorplan, grid, scan       72            synthesis                   200
 placement                   442           floorplan, grid, scan       356
 clock tree                  231           placement                   2,055
 route                       9,451         clock tree                  634
-ECO                         not ended     route                       not ended
+ECO                         8,605         route                       9,381
 ==========================  ============  ==========================  ============
 
-The tile's route took 9,451 s against 71 minutes (4,260 s) in the clean run
+The tile's ECO took 8,605 s against 58 minutes alone, and came out as in
+release 1.0 (-36.6 ps with ``scan_en`` free, +8.3 ps setup and +7.7 ps
+hold in the functional mode, 33,875 cells). The tile's route took 9,451 s
+against 71 minutes (4,260 s) in the clean run
 of release 1.0, with the top's placement, its clock trees and routing, the
 measurements of section 3 and the checks of the new Liberty views beside
 it on the 15 cores: detailed routing is slowed most by what runs beside
@@ -189,16 +192,23 @@ folder (commit 4773134).
      - \-
      - -67.7
      - -4.5
-   * - Detailed route
+   * - Detailed route, extracted
      - -91.6
      - -21.5
      - \-
      - \-
-     - not ended
-     - not ended
+     - -112.9
+     - -5.4
 
 C1 was stopped at global route, since its tree was wrong (below). C2's
-detailed route had not ended when this record was written. The
+detailed route ended with no violation after five passes (27,742, 5,142,
+3,972, 6, then 0), and its extracted figures are the last row: TNS
+-3,319.8 ps against -5,603.9 ps, hold -5.4 ps on one endpoint against
+-21.5 ps, and two pins over their slew limit (``_59357_/A2`` at 546.6 ps,
+``u_tile2/iss_prefix[25]`` at 312.2 ps against the view's 300 ps). Its
+worst path is again ``u_hub.u_issue.word_load`` into
+``u_hub.g_half[1].u_half.end_q[113]``; the bridge's crossing into
+``u_regs.br_rdata[0]`` follows at -56.6 ps. The
 gap between CTS and global route fell from 271 ps to 128 ps, and the route
 stage's repair now enters detailed routing with hold met within 4.5 ps
 (40.1 ps in release 1.0) and setup 67.7 ps short (67.3 ps).
@@ -264,8 +274,8 @@ The state of each part of the closure work is given in the table below.
      - Estimates per micron within about 10% of the global routes for
        nets of 20 um and more; CTS to global route 128 ps apart (271 ps
        in release 1.0), against a target of about 20 ps. The route stage
-       enters detailed routing 67.7 ps short of setup and 4.5 ps of hold.
-       Not met.
+       enters detailed routing 67.7 ps short of setup and 4.5 ps of hold,
+       and ends at -112.9 ps and -5.4 ps extracted. Not met.
      - X1, C1, C2
    * - Tile views
      - Every tile input carries a slew limit. At C2's CTS one tile input
@@ -281,9 +291,10 @@ The state of each part of the closure work is given in the table below.
      - Not changed (section 7).
      - \-
    * - Route
-     - No stage reroutes the routed top. C2's detailed route had not
-       ended when this record was written (27,742 violations after its
-       first pass), so no marker count stands.
+     - No stage reroutes the routed top, and C2's detailed route ended
+       with 0 violations (release 1.0: 3,297 markers after ``top-fix``).
+       Its setup at SS is -112.9 ps, so the swaps and the final stage,
+       which read the tile's final views, were not run.
      - C2
    * - Views
      - Late and early views of both levels with derates; the tile's pass
@@ -300,8 +311,8 @@ The state of each part of the closure work is given in the table below.
      - Stage hashes free of the checkout's path (``tests/stage``).
      - CI
    * - Hold
-     - +3.5 ps at CTS and -4.5 ps after the route stage's repair, on
-       estimates; not checked flat.
+     - +3.5 ps at CTS, -4.5 ps after the route stage's repair and
+       -5.4 ps extracted (one endpoint); not checked flat.
      - C2
    * - Sign-off order
      - ``make signoff`` follows it; no sign-off run was made.

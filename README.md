@@ -23,8 +23,9 @@ and runs beside the tile on views of the tile's clock tree, the rerouting
 ECO stages have left the chain, and the Liberty views of both levels carry
 input slew and output load limits, derates and early arcs
 (`runs/stx_chain.rst`). On that flow the top has been built to its route
-stage (run C2), which entered detailed routing 67.7 ps short of setup at
-SS; no sign-off run has been made on it. Each open item is listed at the
+stage (run C2): detailed routing ended with no violation, at -112.9 ps of
+setup at SS and -5.4 ps of hold at FF extracted, so its swaps, final stage
+and sign-off were not run. Each open item is listed at the
 end and in `signoff/pending`. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
@@ -152,9 +153,7 @@ The checkout's own path is left out of the hash, so a checkout in another
 folder finds the same stages current on one build folder. Each stage adds
 its time to `stage_times.tsv` in its output's folder. The times of the
 chain in an empty build folder, with the top beside the tile on the
-15-core machine (runs T6, C1 and C2), are given in the table below; the
-tile's ECO and the top's detailed route had not ended when it was
-written.
+15-core machine (runs T6, C1 and C2), are given in the table below.
 
 | Stage | Time (s) | Stage | Time (s) |
 |---|---|---|---|
@@ -163,11 +162,11 @@ written.
 | tile placement | 442 | top floorplan, grid, scan | 356 |
 | tile clock tree | 231 | top placement | 2,055 |
 | tile route | 9,451 | top clock tree | 634 |
-| tile ECO | not ended | top route | not ended |
+| tile ECO | 8,605 | top route | 9,381 |
 
-The tile's route took 71 minutes alone on release 1.0's flow and 9,451 s
-here, beside the top's stages and trial runs, so a chain within 5 hours
-has not been shown.
+The tile's route took 71 minutes and its ECO 58 alone on release 1.0's
+flow, and 9,451 s and 8,605 s here, beside the top's stages and trial
+runs, so a chain within 5 hours has not been shown.
 
 A release is made in two steps, since the sign-off command records
 figures only in a run without the release bars:
@@ -220,8 +219,9 @@ The items below are open. Those that sign-off judges are also rows of
 and `runs/stx_chain.rst` those of the present flow.
 
 - Top setup. Release 1.0 misses by 12.5 ps at SS on one path (P5, S13).
-  The present flow's top (C2) entered detailed routing 67.7 ps short. Its
-  worst paths are the hub's control fan-out into hub half 1 and the prefix
+  The present flow's top (C2) ends its route stage at -112.9 ps (hold
+  -5.4 ps on one endpoint, two pins over their slew limit). Its worst
+  paths are the hub's control fan-out into hub half 1 and the prefix
   SRAMs' reads into it, whose capturing registers were clocked 80 to 120 ps
   before their launches at global route. A copy of those controls for
   each hub half and a shallower register tree are the next steps.
