@@ -136,9 +136,9 @@ budget or a rule is missed.
 3. Findings after the RTL freeze
 ================================
 
-The closure runs found the faults below, each shown by a failing check. The
-first changed the RTL after freeze, the others the constraints and the
-top's flow.
+The closure runs found the faults below, each shown by a failing check.
+CL-1 and CL-7 changed the RTL after freeze, the others the constraints and
+the top's flow.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,18 @@ top's flow.
      - Each SRAM read pin drives a buffer placed beside the macro at
        placement.
      - the top's placement stage (1,634 pins, runs C1 and C2)
+   * - CL-7
+     - The hub's issue unit drove the word load of all eight tile groups
+       (2,688 read-data selects and word enables) from one register, and
+       decoded the end select from ``row_q`` in the cycle of its use. At the
+       top's route stage (run C2) the end word of hub half 1 missed setup by
+       112.9 ps from ``u_hub.u_issue.word_load`` (a buffer tree of 49 loads
+       at its end and about 340 ps of wire between the halves) and by
+       75.5 ps from ``row_q[2]``.
+     - moderate
+     - One word-load register for each tile group (kept apart in
+       synthesis), and the end select decoded from the row's next value
+       and registered, so that it equals the old decode in every cycle.
+     - hub unit bench (``tests/hub``; a stuck copy of one group's load and
+       an end select taken from ``row_q`` each fail it) and the top's bench;
+       setup into the end word in the next top run

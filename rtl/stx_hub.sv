@@ -72,7 +72,7 @@ module stx_hub
   logic                          issue_last;
   logic [TILES-1:0]              issue_mask;
   logic [WORD_W-1:0]             issue_word;
-  logic                          word_load;
+  logic [TILES-1:0]              word_load;
   logic                          end_load;
   logic [TILES-1:0]              end_select;
   logic [1:0]                    total_select;
@@ -131,7 +131,7 @@ module stx_hub
       .cand_data   (cand_data[4*h*CAND_W +: 4*CAND_W]),
       .red_valid   (red_valid[h]),
       .red_data    (red_data[h]),
-      .word_load   (word_load),
+      .word_load   (word_load[4*h +: 4]),
       .word_data   (pmem_rdata[4*h*ENTRY_W +: 4*ENTRY_W]),
       .end_select  (end_select[4*h +: 4]),
       .end_entry   (half_end[h]),

@@ -13,7 +13,7 @@ module stx_hub_half
   output logic                  red_valid,
   output logic [CAND_W-1:0]     red_data,
 
-  input  logic                  word_load,
+  input  logic [3:0]            word_load,
   input  logic [4*ENTRY_W-1:0]  word_data,
   input  logic [3:0]            end_select,
   output logic [ENTRY_W-1:0]    end_entry,
@@ -89,15 +89,19 @@ module stx_hub_half
   logic [4*ENTRY_W-1:0] word_now;
   logic [ENTRY_W-1:0]   end_q;
 
-  always_ff @(posedge clk) begin
-    if (word_load) begin
-      word_q <= word_data;
+  // Each tile's entry has its own copy of the word load.
+  for (genvar j = 0; j < 4; j++) begin : g_word
+    always_ff @(posedge clk) begin
+      if (word_load[j]) begin
+        word_q[j*ENTRY_W +: ENTRY_W] <= word_data[j*ENTRY_W +: ENTRY_W];
+      end
     end
-  end
 
-  // The first word of end row v can be read in the cycle right after the
-  // load, so the word still on the read data is forwarded.
-  assign word_now = word_load ? word_data : word_q;
+    // The first word of end row v can be read in the cycle right after the
+    // load, so the word still on the read data is forwarded.
+    assign word_now[j*ENTRY_W +: ENTRY_W] = word_load[j] ? word_data[j*ENTRY_W +: ENTRY_W]
+                                                         : word_q[j*ENTRY_W +: ENTRY_W];
+  end
 
   always_comb begin
     end_entry = '0;

@@ -38,7 +38,7 @@ module stx_hub_issue
   output logic                           iss_last,
   output logic [TILES-1:0]               iss_mask,
   output logic [WORD_W-1:0]              iss_word,
-  output logic                           word_load,
+  output logic [TILES-1:0]               word_load,
   output logic                           end_load,
   output logic [TILES-1:0]               end_select,
   output logic [1:0]                     total_select
@@ -215,7 +215,6 @@ module stx_hub_issue
       item_q <= 1'b0;
       load_q <= 1'b0;
       last_q <= 1'b0;
-      row_q  <= '0;
       word_q <= '0;
       read_q <= 1'b0;
       gap_q  <= GAP_FULL;
@@ -226,14 +225,30 @@ module stx_hub_issue
       gap_q  <= gap_d;
       if (start) begin
         load_q <= 1'b1;
-        row_q  <= '0;
         word_q <= '0;
       end else if (fire) begin
         load_q <= succ_load;
-        row_q  <= succ_row;
         word_q <= succ_word;
       end
     end
+  end
+
+  // The row's next value is a signal of its own, since the end select is
+  // decoded from it a cycle ahead (below).
+  logic [ROW_W-1:0] row_d;
+
+  always_comb begin
+    if (rst || start) begin
+      row_d = '0;
+    end else if (fire) begin
+      row_d = succ_row;
+    end else begin
+      row_d = row_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_q <= row_d;
   end
 
   // ==========================================================================
@@ -249,24 +264,38 @@ module stx_hub_issue
   // End prefix, taken with the first word of each end row
   // ==========================================================================
 
+  // The end select of row r is decoded from the row's next value and
+  // registered, so that it equals the decode of row_q in every cycle and
+  // reaches the eight tile groups of the half hubs from a register. Decoded
+  // from row_q in the same cycle, it missed setup into hub half 1's end
+  // word at the top's route stage (run C2, -75.5 ps from row_q[2]).
   logic [TILES-1:0] end_select_d;
+  logic [TILES-1:0] end_select_q;
   logic [1:0]       total_select_d;
   logic [2:0]       end_entry;
 
-  assign end_entry = row_q[2:0] + 1'b1;
+  assign end_entry = row_d[2:0] + 1'b1;
 
   always_comb begin
-    end_select_d   = '0;
-    total_select_d = '0;
-    if (row_q == TOP_ROW) begin
-      total_select_d[table_q] = 1'b1;
-    end else begin
+    end_select_d = '0;
+    if (row_d != TOP_ROW) begin
       end_select_d[end_entry] = 1'b1;
     end
   end
 
+  always_ff @(posedge clk) begin
+    end_select_q <= end_select_d;
+  end
+
+  always_comb begin
+    total_select_d = '0;
+    if (row_q == TOP_ROW) begin
+      total_select_d[table_q] = 1'b1;
+    end
+  end
+
   assign end_load     = fire && !load_q && word_q == '0;
-  assign end_select   = end_select_d;
+  assign end_select   = end_select_q;
   assign total_select = total_select_d;
 
   // ==========================================================================
@@ -290,7 +319,6 @@ module stx_hub_issue
   logic              iss_last_q;
   logic [TILES-1:0]  iss_mask_q;
   logic [WORD_W-1:0] iss_word_q;
-  logic              word_load_q;
   logic              final_q;
   logic [1:0]        release_q;
 
@@ -301,7 +329,6 @@ module stx_hub_issue
       iss_last_q     <= 1'b0;
       iss_mask_q     <= '0;
       iss_word_q     <= '0;
-      word_load_q    <= 1'b0;
       final_q        <= 1'b0;
       release_q      <= '0;
     end else begin
@@ -310,7 +337,6 @@ module stx_hub_issue
       iss_last_q     <= fire && last_q;
       iss_mask_q     <= mask_d;
       iss_word_q     <= word_q;
-      word_load_q    <= fire && load_q;
       final_q        <= fire && last_q && row_q == TOP_ROW;
       release_q      <= '0;
       if (final_q) begin
@@ -324,6 +350,24 @@ module stx_hub_issue
   assign iss_last     = iss_last_q;
   assign iss_mask     = iss_mask_q;
   assign iss_word     = iss_word_q;
+  // The word load has one register for each tile group: each drives the
+  // 168 read-data selects and 168 word enables of its group, where one
+  // register for all eight missed setup into hub half 1's end word by
+  // 112.9 ps at the top's route stage (run C2). keep stops synthesis from
+  // merging the copies.
+  logic [TILES-1:0] word_load_q;
+
+  for (genvar k = 0; k < TILES; k++) begin : g_word_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        word_load_q[k] <= 1'b0;
+      end else begin
+        word_load_q[k] <= fire && load_q;
+      end
+    end
+  end
+
   assign word_load    = word_load_q;
   assign slot_release = release_q;
 
