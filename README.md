@@ -91,7 +91,11 @@ listed below.
 One RTL change was made after freeze, for a failing check: the four-state
 simulation of the netlists left `stx_valid` unknown because the feeder's
 prefix register had no reset, and it now has a synchronous one (design
-review item CL-1). The top then synthesized to 57,403 cells.
+review item CL-1). The top then synthesized to 57,403 cells. A second
+change, for run C2's setup miss into hub half 1's end word, gives the hub's
+word load one register for each tile group and registers the end select
+from the row's next value, with the same cycle behaviour (design review
+item CL-7).
 
 ## Layout of the repository
 
