@@ -141,6 +141,14 @@ record_stage budgets
 # at FF (run C1), which hold repair could not make up. Clock buffers go in
 # front of each tile's pin buffer until its registers are at most 20 ps
 # ahead at SS.
+#
+# The views read here are those of the tile's clock-tree database, whose
+# insertion delay is longer than the routed tile's: 249.4 against 231.1 ps
+# at SS and 160.7 against 138.1 ps at FF (run T6). A tile balanced to the
+# clock-tree figure would then clock its registers about 20 ps earlier at
+# sign-off than here, which costs hold on every path out of the tile. The
+# target counts the tile's registers at the routed tile's insertion.
+set tile_route_shift 18.4
 set handle [open $tile_views/stx_tile_slow.lib]
 set text   [read $handle]
 close $handle
@@ -150,7 +158,7 @@ if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+
         set tile [get_full_name $cell]
         for {set stage 0} {$stage < 8} {incr stage} {
             set arrival [get_property [get_pins $tile/clk] arrival_max_rise]
-            if {$arrival + $insertion >= $mean - 20} {
+            if {$arrival + $insertion - $tile_route_shift >= $mean - 20} {
                 break
             }
             set driver [get_pins -of_objects [get_nets -of_objects [get_pins $tile/clk]] -filter "direction == output"]
@@ -161,8 +169,8 @@ if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+
                 -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delay
             estimate_parasitics -placement
         }
-        puts [format "cts: %s registers at %.1f ps against a mean of %.1f ps at SS, %d delay buffers" \
-            $tile [expr {$arrival + $insertion}] $mean $stage]
+        puts [format "cts: %s registers at %.1f ps (%.1f ps routed) against a mean of %.1f ps at SS, %d delay buffers" \
+            $tile [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $tile_route_shift}] $mean $stage]
     }
 }
 detailed_placement
