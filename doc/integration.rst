@@ -208,7 +208,7 @@ output capacitance       none, the tables count the load        as the late view
 Each table is timed at its index points and at the midpoints between
 them. Every value is then moved, towards the pessimistic side, so that
 the timer's straight line between two points is no better than the
-figure at their midpoint, and by a further 0.1 ps. The parasitics are
+figure at their midpoint, and by a further 0.25 ps. The parasitics are
 read again after each change of the output load, because a net's reduced
 model does not follow a later ``set_load``.
 

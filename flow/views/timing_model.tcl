@@ -9,7 +9,7 @@
 
 namespace eval block_views {
     variable slews {5 10 20 40 80 160}
-    variable guard 0.1
+    variable guard 0.25
 }
 
 # ---- clocks of the ports
@@ -56,8 +56,11 @@ proc block_views::with_midpoints {index} {
 # the straight line between two points is no better than the figure
 # timed at their midpoint: the timer interpolates linearly and the
 # figures are not linear in slew or load. Each figure then moves by a
-# further guard of 0.1 ps, which covers the rounding between this session
-# and the parent's.
+# further guard of 0.25 ps, which covers the rounding between this session
+# and the parent's and the curvature between an index point and a
+# midpoint. With 0.1 ps, the final tile's early view at FF (run T6) gave
+# cand_data[30] an output hold 0.004 ps better than its netlist, which
+# make views-check failed; with 0.25 ps every port of that view passed.
 proc block_views::envelope {values bound} {
     variable guard
     set sign [expr {$bound eq "upper" ? 1.0 : -1.0}]
