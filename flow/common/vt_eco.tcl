@@ -77,14 +77,33 @@ proc vt_fix_setup {scene paths} {
 }
 
 # On failing hold paths, one cell at a time goes to RVT, from the endpoint
-# back, and is swapped back if that costs setup at the slow corner.
+# back, and is swapped back if that costs setup at the slow corner. The
+# endpoints are listed first and each path is found again by name: a path
+# found before a swap is not valid after it (run C3 stopped in
+# get_property on such a path).
+proc vt_endpoint {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    return $pin
+}
+
 proc vt_fix_hold {fast slow margin} {
     set swapped 0
+    set endpoints {}
     foreach path [find_timing_paths -path_delay min -scenes $fast -group_path_count 200 \
                       -endpoint_path_count 1 -slack_max 0] {
-        set endpoint [get_property $path endpoint]
-        foreach inst [vt_instances_on $path] {
-            if {[get_property $endpoint slack_min] >= 0} {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach name $endpoints {
+        set paths [find_timing_paths -path_delay min -scenes $fast -to [vt_endpoint $name] \
+                       -endpoint_path_count 1 -slack_max 0]
+        if {[llength $paths] == 0} {
+            continue
+        }
+        foreach inst [vt_instances_on [lindex $paths 0]] {
+            if {[get_property [vt_endpoint $name] slack_min] >= 0} {
                 break
             }
             set old [[$inst getMaster] getName]

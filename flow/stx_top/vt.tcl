@@ -8,6 +8,22 @@ set reports $build/reports
 file mkdir $reports
 
 read_db $build/7_route.odb
+
+# ---- nets named as an instance
+# insert_buffer numbers a buffer and its output net alike when both are
+# given one stem (the tile clock-delay buffers of flow/stx_top/cts.tcl in
+# run C3). A SPEF then holds one name for both, and the reader takes the
+# net's nodes for pins of the instance (STA-1652), leaving the net partly
+# unannotated. Such a net is renamed; this stage and the ones after it
+# extract it again under its new name.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        puts "vt: net $name renamed ${name}_net"
+    }
+}
 set corner_vts {LVT RVT SLVT}
 source flow/stx_top/libraries.tcl
 read_spef -corner slow $build/7_route.spef
