@@ -49,8 +49,8 @@ function:
 
 include flow/tile.mk
 include flow/top.mk
-include flow/views.mk
 include flow/checks.mk
+include flow/views.mk
 
 top-early: top-synth
 	signoff run signoff/stx_top.toml --early $(TOP_BUILD)/synth/1_synth.v \

@@ -95,15 +95,10 @@ floorplan-tile-routed:
 # ---- flat timing
 # Both levels in one sta session a corner and mode, each tile copy with the
 # tile's SPEF. The SPEFs are those of the last routed stage of each level.
-# The top's constraints are the standalone files of make views, whose port
-# budgets count from the reference register that the top's own timing
-# chose (doc/integration.rst, section 2.2); the original SDC, read flat,
-# would pick the register nearest the mean of the tiles' registers too.
 FLAT_OUT ?= $(CHECKS_BUILD)/flat_timing
 
-flat-timing: $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/stx_top.$(mode).sdc)
+flat-timing:
 	python3 scripts/flat_timing.py --out $(FLAT_OUT) \
-	    --top-sdc '$(VIEWS_OUT)/stx_top.{mode}.sdc' \
 	    --top-netlist $(TOP_BUILD)/final/final.v --top-spef $(TOP_BUILD)/$(TOP_ROUTED:.odb=.spef) \
 	    --tile-netlist $(TILE_BUILD)/final/final.v --tile-spef $(TILE_BUILD)/$(TILE_ROUTED:.odb=.spef) \
 	    --tile-odb $(TILE_BUILD)/$(TILE_ROUTED)

@@ -39,11 +39,6 @@ def parse():
     parser.add_argument("--top-netlist", default=option("FLAT_TOP_NETLIST", "build/stx_top/final/final.v"))
     parser.add_argument("--top-spef", default=option("FLAT_TOP_SPEF", "build/stx_top/final/final.spef"),
                         help="one file for every corner, or a name holding {corner}")
-    parser.add_argument("--top-sdc", default=option("FLAT_TOP_SDC", "constraints/stx_top.{mode}.sdc"),
-                        help="the top's constraints of a mode, a name holding {mode}. The standalone "
-                             "files of make views name the reference register that the top's own "
-                             "timing chose, so that the flat session counts the port budgets from "
-                             "the same clock pin")
     parser.add_argument("--tile-netlist", default=option("FLAT_TILE_NETLIST", "build/stx_tile/final/final.v"))
     parser.add_argument("--tile-spef", default=option("FLAT_TILE_SPEF", "build/stx_tile/7_eco.spef"),
                         help="one file for every corner, or a name holding {corner}")
@@ -126,7 +121,6 @@ def session(arguments, scope, mode, corner, threads):
     environment = dict(os.environ,
                        FLAT_SCOPE=scope, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_REPORTS=folder,
                        FLAT_TOP_NETLIST=arguments.top_netlist,
-                       FLAT_TOP_SDC=arguments.top_sdc.format(mode=mode),
                        FLAT_TOP_SPEF=arguments.top_spef.format(corner=corner),
                        FLAT_TILE_NETLIST=arguments.tile_netlist,
                        FLAT_TILE_SPEF=arguments.tile_spef.format(corner=corner),
@@ -252,7 +246,6 @@ def table(results, arguments):
 
     lines.append("")
     lines.append(f"top netlist   {arguments.top_netlist}")
-    lines.append(f"top SDC       {arguments.top_sdc}")
     lines.append(f"top SPEF      {arguments.top_spef}")
     lines.append(f"tile netlist  {arguments.tile_netlist}")
     lines.append(f"tile SPEF     {arguments.tile_spef}")

@@ -65,7 +65,7 @@ set inputs [concat $libraries [list $tile_netlist $tile_spef]]
 if {$scope eq "flat"} {
     set top_netlist $::env(FLAT_TOP_NETLIST)
     set top_spef    $::env(FLAT_TOP_SPEF)
-    set sdc         $::env(FLAT_TOP_SDC)
+    set sdc         constraints/stx_top.$mode.sdc
     lappend inputs $top_netlist $top_spef
 } else {
     set sdc constraints/stx_tile.$mode.sdc
