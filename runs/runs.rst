@@ -313,6 +313,36 @@ give.
      - 0
      - --
      - 79,276
+   * - S14
+     - stx_tile
+     - sign-off of T6's final database (SIGNOFF PASS, 28 checks)
+     - +8.3
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 4,977
+     - 32,839
+   * - C3
+     - stx_top
+     - C2's flow on the changed hub (CL-7), tiles balanced to the routed insertion: through the swaps on the tile's final views and the final stage
+     - +2.3 (extracted after the swaps); -25.2 at global route, -12.0 after detailed routing
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - --
+     - 76,603
+   * - S15
+     - stx_top
+     - sign-off of C3's final database (SIGNOFF FAIL: slew, tile abstract, record, a removed pending row; VSS drop open)
+     - +2.3
+     - 0
+     - +2.7
+     - --
+     - 0
+     - 10,163
+     - 69,803
 
 2. Records
 ==========
@@ -333,3 +363,4 @@ The runs that decided something have a record of their own:
 - ``stx_closure.rst``: closure of both levels from one chain (runs T5, S11, P4, S12).
 - ``stx_release.rst``: the top-fix stage and release 1.0 (runs P5, S13, R13).
 - ``stx_chain.rst``: repair before routing, the top beside the tile, and the wire measurement (runs X1, T6, C1, C2).
+- ``stx_c3.rst``: the hub's per-group controls, the top through its final stage and sign-off (runs S14, C3, S15).

@@ -9,32 +9,37 @@ segment height. It is implemented on ASAP7 as one top level, `stx_top`, with
 ten SRAM macros and eight instances of one hardened segment-cost tile,
 `stx_tile`, at a 1.2 GHz compute clock and a 600 MHz fabric clock.
 
-![top level after placement, run C1: tiles west and east, SRAMs in the spine, signal pins on the south edge](runs/images/stx_top_place_c1.png)
+![top level after placement, run C3: tiles west and east, SRAMs in the spine, signal pins on the south edge](runs/images/stx_top_place_c3.png)
 
-The picture is the top after placement on the present flow (run C1), with
-the eight tiles, the SRAM macros of the spine and the south pin edge; the
-routed top of release 1.0 is `runs/images/stx_top_route.png`.
+The picture is the present top after placement (run C3, whose routed and
+final databases were made from it), with the eight tiles, the SRAM
+macros of the spine and the south pin edge; the routed top of release 1.0
+is `runs/images/stx_top_route.png`.
 
 **Status: release 1.0 stands, with figures from commit 6a18046. The tile is
-signed off, the top is not, and release 1.1 has not been made.** Release
-1.0's runs (S13 and R13, `runs/stx_release.rst`) give the figures of the
-table below. Since then the top's flow repairs ahead of detailed routing
-and runs beside the tile on views of the tile's clock tree, the rerouting
-ECO stages have left the chain, and the Liberty views of both levels carry
-input slew and output load limits, derates and early arcs
-(`runs/stx_chain.rst`). On that flow the top has been built to its route
-stage (run C2): detailed routing ended with no violation, at -112.9 ps of
-setup at SS and -5.4 ps of hold at FF extracted, so its swaps, final stage
-and sign-off were not run. Each open item is listed at the
-end and in `signoff/pending`. The RTL is frozen (see RTL freeze).
+signed off, the top is not, and release 1.1 has not been made.** Since
+release 1.0 the top's flow repairs ahead of detailed routing, runs beside
+the tile on views of the tile's clock tree, and reads the tile's final
+views for its threshold swaps; the hub drives its word load from a
+register for each tile group (design review CL-7). On that flow the top
+was built to its final GDS and signed off once (runs C3 and S15,
+`runs/stx_c3.rst`, commits 09c2b4e to 9bc1ae4): setup and hold pass at
+every corner and mode (+2.3 ps at SS, +2.7 ps hold at FF), detailed
+routing ended with no violation, and the run fails on 10 pins over the
+slew limit at SS and on the VSS drop share (1.5084%), both in
+`signoff/pending`. The tile's sign-off on its final database passes
+(S14). Flat timing of C3 fails (section Open items). No chain was run
+from an empty build folder, so no release was made. The RTL is frozen
+(see RTL freeze).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with what was
-measured at release 1.0. Each figure names the run that gave it and the
-commit it was made from; runs are listed in `runs/runs.rst`. Figures that
-rest on the SRAMs' typical-only views are estimates. The present flow no
-longer rebuilds release 1.0's top.
+measured at release 1.0 and, in the rows marked "present flow", with the
+top of run C3 and its sign-off S15. Each figure names the run that gave
+it and the commit it was made from; runs are listed in `runs/runs.rst`.
+Figures that rest on the SRAMs' typical-only views are estimates. The
+present flow no longer rebuilds release 1.0's top.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -52,9 +57,14 @@ longer rebuilds release 1.0's top.
 | Top slew | at most 320 ps | no pin over (1 pin at 376 ps in P4) | S13, 6a18046 |
 | Top static IR drop | at most 1.5% (top's share of 2%) | VDD 1.17% (8.2 mV), VSS 1.508% (10.6 mV at `u_tile7`) | S13, 6a18046 |
 | Drop of both levels | at most 2% a rail | VDD 1.59%, VSS 1.80% (`make ir-sum`, fails on the top's share) | S13 and R13, 6a18046 |
+| Top sign-off, present flow | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (DRC, LVS, routing, levels, bench, gatesim, coverage, mutants, equiv, power among them); fails on 10 slew pins, on the tile abstract named by the layout (`macros`), on `record` against release 1.0 and on a removed pending row; VSS drop open | S15 on C3, 9bc1ae4 |
+| Top setup and hold, present flow | at least 0 | func +2.3 ps at SS, +155.7 ps at TT, +216.6 ps at FF; shift +107.6 ps at SS; hold +13.8 ps at SS, +6.5 ps at TT, +2.7 ps at FF in both modes (sign-off, extracted) | S15 on C3, 9bc1ae4 |
+| Top slew, present flow | at most 320 ps | 10 pins over at SS (worst 477.6 ps), 3 at TT, 2 at FF | S15 on C3, 9bc1ae4 |
+| Top static IR drop, present flow | at most 1.5% | VSS 1.5084% (10.56 mV at `u_tile7`), VDD 1.2146% (8.5 mV at `u_sram_queue.u_macro`), at 192.9 mW | S15 on C3, 9bc1ae4 |
 | Top mutants and coverage | 26 of 30 and 14 of 20; 90% | mutants 26 of 30 and 17 of 20; coverage 99.3% of lines and 97.9% of branches | S13, 6a18046 |
 | Four-state reset, netlists | no control output unknown | pass on the final netlists of both levels | `make xprop` in S13, 6a18046 |
 | Flat timing, both levels | setup, hold and slew met | inside a tile +11.8 ps setup, +7.7 ps hold; into a tile -76.1 ps setup; top only -12.4 ps setup, -8.9 ps hold at a scan input; 501 pins over their slew limit at SS behind the tiles' inputs | `make flat-timing` in S13, 6a18046 |
+| Flat timing, present flow | setup, hold and slew met | setup and hold met in both modes (inside a tile +11.8 ps, into +100.6 ps, out +365.5 ps, top only +2.3 ps at SS; hold +7.7, +12.1, +27.2 and +2.7 ps at FF); fails on the top's 10 slew pins at SS and 2 at FF | `make flat-timing` on C3 and T6, 4b87d80 |
 | SLVT share | at most 25% of cells | top 1.29%, tile 0.64%, whole block 0.78% | `make vt-top` in S13, 6a18046 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 files build; link, pin order and SDC read back; Liberty read-back fails on output hold | `make views`, `make views-check` in S13, 6a18046 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 7,737 um2 (goal at most 7,740), 1.500:1, 68.1% routed | S11, 1be8819 |
@@ -74,7 +84,7 @@ Each exit criterion of the specification is answered in the table below.
 | Simulation shows the turnaround within 12 cycles | 10 cycles from a tile's registering of an end row's last candidate to that row's finished state being used by the next end row, counting the tile port registers: `make turnaround` runs the hub with the eight tiles and the prefix macros on three columns (9,989 checks, no early use of row state) | `make turnaround` at 6a18046 |
 | A script confirms that the south-edge pins match the neighbour's order | `scripts/check_pins.py` (`make check-pins`) finds the 324 signal pins of the placed top on the south edge in the order of `flow/pin_order.txt`; `make views-check` runs it again on the hand-off LEF | CI; S13, 6a18046 |
 | The top GDS and abstract, the netlists, constraints and measured figures are handed over | `make views` builds them from the final databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, both netlists, the SPEF of each level at each extraction corner, a standalone SDC a mode), and `make views-check` reads them back; the figures are in this README, `runs/` and `doc/integration.rst` | S13, 6a18046 |
-| Sign-off passes at every level with these targets met | **Not met.** The tile passes with the release bars. The top fails on setup (-12.5 ps on one path) and on its VSS drop share (1.508% against 1.5%) | R13, 6a18046 |
+| Sign-off passes at every level with these targets met | **Not met.** The tile passes with the release bars (R13) and again on its present final database (S14). Release 1.0's top fails on setup (-12.5 ps on one path) and on its VSS drop share (1.508% against 1.5%). The present top meets setup and hold and fails on 10 slew pins, on the tile abstract that its layout names and on its VSS drop share (1.5084%) | R13, 6a18046; S14 and S15, 9bc1ae4 |
 
 ## RTL freeze
 
@@ -219,40 +229,39 @@ command's electrical check.
 ## Open items
 
 The items below are open. Those that sign-off judges are also rows of
-`signoff/pending`. `runs/stx_release.rst` gives the causes at release 1.0
-and `runs/stx_chain.rst` those of the present flow.
+`signoff/pending`. `runs/stx_release.rst` gives the causes at release 1.0,
+and `runs/stx_chain.rst` and `runs/stx_c3.rst` those of the present flow.
 
-- Top setup. Release 1.0 misses by 12.5 ps at SS on one path (P5, S13).
-  The present flow's top (C2) ends its route stage at -112.9 ps (hold
-  -5.4 ps on one endpoint, two pins over their slew limit). Its worst
-  paths are the hub's control fan-out into hub half 1 and the prefix
-  SRAMs' reads into it, whose capturing registers were clocked 80 to 120 ps
-  before their launches at global route. A copy of those controls for
-  each hub half and a shallower register tree are the next steps.
-- The placement and CTS estimates now match the global routes within
-  about 10% per micron, but the figures at CTS and at global route still
-  part by 128 ps (C2), against about 20 ps aimed for.
-- Top VSS drop 1.508% against the top's 1.5% share at release 1.0 (VDD
-  1.17%). The bump feed and the tile's grid are the same on both rails;
-  the drop maps of a new top have not been read, and the grid is
-  unchanged.
-- Tile inputs. The tile's views now limit every input's slew (300 ps,
-  250 ps at `clk`), and the top's repair keeps to it but for one input at
-  C2's clock tree (317.8 ps); release 1.0's top had 500 inputs over 320 ps.
-  Flat timing has not run on the present flow.
-- Flat hold at FF read -8.9 ps at a scan input port at release 1.0, where
-  the flat session counts the port budget from a tile register's clock
-  pin; which reference is right is not settled.
+- Top slew. The present flow's top (C3, S15) meets setup and hold at
+  every corner and mode, but 10 pins are over the 320 ps slew limit at SS
+  (worst 477.6 ps on an SRAM read net whose buffer is SLVT already). A
+  larger driver or a repeater needs a routed ECO stage, which the flow does
+  not have.
+- The top's layout names the abstract of the tile's clock-tree database,
+  which differs from the final tile's in the implant-layer and M1
+  obstructions (sign-off `macros`, S15); the final stage does not yet take
+  in the final abstract.
+- Top VSS drop 1.5084% against the top's 1.5% share (S15; VDD 1.2146%).
+  Each tile's VSS terminal reads 9.3 to 10.6 mV against 3.4 to 5.5 mV on
+  VDD. The top's M7 straps give each tile 10% fewer VSS vias than VDD
+  ones, which does not explain the gap; the cause is not found and the
+  grid is unchanged.
+- The SRAMs' clock pins arrive 65 to 116 ps after the register mean (C3),
+  which costs their read paths setup.
+- Flat timing of the present top fails only on the slew pins above; the
+  scan-port hold miss of release 1.0 does not appear there (+2.7 ps),
+  but which clock pin the port budgets should count from in a flat
+  session is not settled. Reading the standalone SDCs of `make views` in
+  the flat session was tried and gave tile-internal figures that the
+  original SDC does not (-109.0 against +11.8 ps), so it was reverted.
 - The sign-off command's `[[macro]]` entry takes one Liberty file a
   corner and no early view, so the top's sign-off times hold from a tile
   output with the late clock-to-output arc (pending row `tile_early_views`,
   a fault of the command). Flat timing judges those paths.
-- The top's hand-off views have not been built on the present flow; the
-  tile's views pass `make views-check` on its clock-tree database, not yet
-  on its final one.
 - The chain has not been run whole from an empty build folder on the
-  present flow. On the loaded machine the tile's route took 9,451 s beside
-  the top's stages (T6), against 71 minutes alone.
+  present flow, and release 1.1 was not made. From stage times measured
+  beside other runs it would take about 4.8 hours (`runs/stx_c3.rst`,
+  section 9).
 - Top IR drop and power rest on the SRAMs' typical-only views and are
   estimates.
 - The four-state simulation runs on a copy of the RTL rewritten by
