@@ -329,7 +329,7 @@ give.
      - +2.3 (extracted after the swaps); -25.2 at global route, -12.0 after detailed routing
      - 0
      - +2.6
-     - 0
+     - not read
      - 0
      - --
      - 76,603

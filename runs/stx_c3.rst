@@ -86,10 +86,10 @@ final tile views)                                               10 pins over the
 =================================  ===========================  ===========================
 
 Clock tree to global route now differs by 11.6 ps (C2: 128.1 ps; the
-target was about 20 ps), and the route stage entered detailed routing
-24.8 ps short of setup on 7 endpoints with hold met, with no overflow.
-Detailed routing then gained 12.8 ps, as the tool notes for this kit
-predict.
+aim was about 20 ps), and the route stage entered detailed routing
+24.8 ps short of setup on 7 endpoints with hold met (the stage's log
+does not report the global route's overflow, so it was not read).
+Detailed routing then gained 12.8 ps (C2 lost 45.2 ps there).
 
 - The word-load paths of C2 are gone: the worst path after the route
   stage is the 4-to-1 minimum of hub half 0
