@@ -190,10 +190,10 @@ and the standalone SDCs reproduce every figure of the original constraints
 (1,312 figures a mode, largest difference 0.0000 ps). Its Liberty step
 passes the tile's final views at every corner (pessimistic by at most
 3.20 ps at SS, 1.99 ps at TT and 1.29 ps at FF, no port optimistic).
-The top's own views read back at SS and TT with no port optimistic
-(pessimistic by at most 0.39 ps and 0.37 ps, 478 port figures and 324
-port limits each, no pin over). The FF comparison had not ended when this
-record was written, so the views check as a whole has no verdict here.
+The top's own views read back at SS, TT and FF with no port optimistic
+(pessimistic by at most 0.39, 0.37 and 0.33 ps; 478 port figures and 324
+port limits each, no pin over). ``make views-check`` passes as a whole
+(link, pins, sdc, liberty) on both levels.
 
 7. Flat timing
 ==============
