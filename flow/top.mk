@@ -37,7 +37,7 @@ TOP_TILE_TARGET  = tile-views
 endif
 
 .PHONY: tile-views top-placeholder top-synth top-floorplan top-pdn top-scan top-place top-pins \
-        top-cts top-congestion top-route top-wires top-vt top-final
+        top-cts top-congestion top-route top-wires top-vt top-eco top-final
 
 TILE_VIEWS_ODB = $(TOP_TILE_BUILD)/6_cts.odb
 TILE_VIEWS_RUN = env TILE_VIEW_ODB=$(TILE_VIEWS_ODB) TILE_VIEW_DIR=$(TOP_EARLY_VIEWS) $(TOP_OPENROAD)
@@ -113,6 +113,11 @@ top-place: top-scan
 # fixed, so that a run repeats.
 TOP_OPENROAD8  = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) TOP_TILE_VIEWS=$(TOP_EARLY_VIEWS) QT_QPA_PLATFORM=offscreen nice openroad -threads 8 -no_init -no_splash -exit
 TOP_OPENROAD10 = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) TOP_TILE_VIEWS=$(TOP_EARLY_VIEWS) QT_QPA_PLATFORM=offscreen nice openroad -threads 10 -no_init -no_splash -exit
+# The stages on the routed database read the tile's final views. (Before
+# this variable, an outer env ahead of TOP_OPENROAD8 named them, and the
+# inner env's early views won: run C3's swaps read the clock-tree views.)
+TOP_FINAL_OPENROAD8  = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) TOP_TILE_VIEWS=$(TOP_FINAL_VIEWS) QT_QPA_PLATFORM=offscreen nice openroad -threads 8 -no_init -no_splash -exit
+TOP_FINAL_OPENROAD10 = env TOP_BUILD=$(TOP_BUILD) TOP_TILE_BUILD=$(TOP_TILE_BUILD) TOP_TILE_VIEWS=$(TOP_FINAL_VIEWS) QT_QPA_PLATFORM=offscreen nice openroad -threads 10 -no_init -no_splash -exit
 
 top-cts: top-place
 	@$(TOP_STAGE) $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/logs/6_cts.log \
@@ -159,7 +164,19 @@ top-vt: top-route tile-final-views
 	@$(TOP_STAGE) $(TOP_BUILD)/7_vt.odb $(TOP_BUILD)/logs/7_vt.log \
 	    $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/stx_top/vt.tcl flow/common/vt_eco.tcl \
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FINAL_FILES) -- \
-	    env TOP_TILE_VIEWS=$(TOP_FINAL_VIEWS) $(TOP_OPENROAD8) flow/stx_top/vt.tcl
+	    $(TOP_FINAL_OPENROAD8) flow/stx_top/vt.tcl
+
+# ---- slew repeaters on the routed database
+# Not part of the chain. A scripted ECO that puts repeaters on the nets
+# whose extracted slew is within 10% of the limit and routes only their
+# wires and their neighbours' again (flow/stx_top/eco.tcl). On run C3 its
+# detailed route stalled at about 4,700 violations (runs/stx_e1.rst), so
+# the final stage takes the swaps' database.
+top-eco: top-vt
+	@$(TOP_STAGE) $(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/logs/8_eco.log \
+	    $(TOP_BUILD)/7_vt.odb $(TOP_BUILD)/7_vt.spef flow/stx_top/eco.tcl flow/common/eco.tcl \
+	    flow/common/vt_eco.tcl flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FINAL_FILES) -- \
+	    $(TOP_FINAL_OPENROAD10) flow/stx_top/eco.tcl
 
 # ---- final database and GDS
 TOP_ROUTED = 7_vt.odb
@@ -168,7 +185,7 @@ top-final: top-vt
 	@$(TOP_STAGE) $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/logs/8_final.log \
 	    $(TOP_BUILD)/$(TOP_ROUTED) flow/stx_top/finish.tcl \
 	    $(TOP_FINAL_VIEWS)/stx_tile.lef $(TOP_TILE_BUILD)/final/final.gds -- \
-	    env TOP_ROUTED=$(TOP_ROUTED) TOP_TILE_VIEWS=$(TOP_FINAL_VIEWS) $(TOP_OPENROAD8) flow/stx_top/finish.tcl
+	    env TOP_ROUTED=$(TOP_ROUTED) $(TOP_FINAL_OPENROAD8) flow/stx_top/finish.tcl
 
 # ---- checks
 top-pins: top-place

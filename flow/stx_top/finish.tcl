@@ -26,13 +26,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # ---- final database
-write_db $final/final.odb
 write_def $final/final.def
 write_verilog $final/final.v
 
-# ---- stream
-# The tile's own stream is merged with the cells'. The SRAMs have no
-# layout in the kit, so their cells stay empty.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set srams {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
@@ -43,6 +39,26 @@ set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
 foreach sram $srams {
     lappend lefs $platform/lef/$sram.lef
 }
+
+# The stages through routing read the abstract of the tile's clock-tree
+# database. The final abstract has the same size, pins and M2 to M6
+# blockage, but its implant-layer and M1 obstructions follow the threshold
+# swaps of the tile's ECO (run S15 found 10 differences). The final
+# database is therefore read again from the DEF, with the final abstract
+# in place of the earlier one, so that it names the abstract that the
+# stream and the integration views carry.
+set relink [open $final/relink.tcl w]
+foreach lef $lefs {
+    puts $relink [list read_lef $lef]
+}
+puts $relink [list read_def $final/final.def]
+puts $relink [list write_db $final/final.odb]
+close $relink
+exec openroad -threads 1 -no_init -no_splash -exit $final/relink.tcl >@ stdout 2>@ stderr
+
+# ---- stream
+# The tile's own stream is merged with the cells'. The SRAMs have no
+# layout in the kit, so their cells stay empty.
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --template $platform/KLayout/asap7.lyt \
     --output $final/klayout.lyt \
