@@ -325,7 +325,7 @@ give.
      - 32,839
    * - C3
      - stx_top
-     - C2's flow on the changed hub (CL-7), tiles balanced to the routed insertion: through the swaps on the tile's final views and the final stage
+     - C2's flow on the changed hub (CL-7), tiles balanced to the routed insertion: through the swaps (which read the tile's clock-tree views, not the final ones; ``stx_e1.rst``, section 2) and the final stage
      - +2.3 (extracted after the swaps); -25.2 at global route, -12.0 after detailed routing
      - 0
      - +2.6
@@ -336,6 +336,36 @@ give.
    * - S15
      - stx_top
      - sign-off of C3's final database (SIGNOFF FAIL: slew, tile abstract, record, a removed pending row; VSS drop open)
+     - +2.3
+     - 0
+     - +2.7
+     - --
+     - 0
+     - 10,163
+     - 69,803
+   * - V1
+     - stx_top
+     - C3's route database: the swaps again on the tile's final views, and the final stage with the final tile abstract
+     - +2.3 (extracted after the swaps)
+     - 0
+     - +2.7
+     - --
+     - 0
+     - --
+     - 76,603
+   * - E1
+     - stx_top
+     - repeater ECO on V1's swapped database for the slew pins: 30 repeaters, detailed route stopped at 4,702 violations (iteration 4), not used
+     - --
+     - --
+     - --
+     - --
+     - 4,709 (iteration 3)
+     - --
+     - --
+   * - S16
+     - stx_top
+     - sign-off of V1's final database (SIGNOFF FAIL: 38 router markers against the final tile abstract, a stale pending row; slew, VSS drop and record open)
      - +2.3
      - 0
      - +2.7
@@ -364,3 +394,4 @@ The runs that decided something have a record of their own:
 - ``stx_release.rst``: the top-fix stage and release 1.0 (runs P5, S13, R13).
 - ``stx_chain.rst``: repair before routing, the top beside the tile, and the wire measurement (runs X1, T6, C1, C2).
 - ``stx_c3.rst``: the hub's per-group controls, the top through its final stage and sign-off (runs S14, C3, S15).
+- ``stx_e1.rst``: the swaps on the final views, the final tile abstract, the slew ECO and the VSS drop's cause (runs V1, E1, S16).

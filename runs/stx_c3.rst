@@ -103,8 +103,9 @@ Detailed routing then gained 12.8 ps (C2 lost 45.2 ps there).
 - The bridge's crossings into ``u_regs.br_rdata``, -56.6 ps in C2, have
   +80 ps at C3's clock tree and are not among the worst after routing.
 
-The swap stage reads the tile's final views in place of the clock-tree
-views. In its first run it stopped (signal 6) in ``get_property`` on a
+The swap stage is meant to read the tile's final views in place of the
+clock-tree views; in C3 it still read the clock-tree views, through the
+order of two ``env`` settings (``stx_e1.rst``, section 2). In its first run it stopped (signal 6) in ``get_property`` on a
 hold path found before a swap: ``vt_fix_hold`` now lists the endpoints
 first and finds each path again by name. The same run showed that
 ``insert_buffer`` had given a tile clock-delay buffer and its output net
@@ -144,13 +145,14 @@ SIGNOFF FAIL, 25 checks passed. It fails on:
   any more, so the row was removed;
 - ``electrical``: the ten slew pins of section 4 (row added);
 - ``macros``: ``lef/stx_tile`` finds 10 differences between the final
-  tile's abstract and the one the layout was made with, in the
-  obstructions on the threshold implant layers and M1. The top's stages
-  through routing read the abstract of the tile's clock-tree database,
-  and the tile's ECO swaps thresholds after that, so the decision of
-  ``stx_chain.rst`` (section 2) holds for pins and the M2 to M6 blockage
-  but not for these layers. The final stage must take in the final
-  abstract; it does not yet (row added);
+  tile's abstract and the one the layout was made with, one for each
+  obstructed layer (the four threshold implants and M1 to M6). The top's
+  stages through routing read the abstract of the tile's clock-tree
+  database. This record first took the differences for the implant
+  layers and M1 alone; ``stx_e1.rst`` (section 3) shows that the blocked
+  rectangle itself grew on every layer, so the decision of
+  ``stx_chain.rst`` (section 2) does not hold as it stands. The final
+  stage did not take in the final abstract (row added);
 - ``record``: the excepted endpoints (4,533 against 4,503) and the wire
   length (1.086e6 against 1.137e6 um) of release 1.0's recorded run
   (row added; only a recorded run of a clean chain updates it);
@@ -179,8 +181,9 @@ with a guard of 0.1 ps each view was pessimistic against the netlist by
 at most 3.05 ps at SS and 1.84 ps at TT, but the FF early view gave
 ``cand_data[30]`` an output hold 0.004 ps better than the netlist, and
 the check failed. With the guard at 0.25 ps, the FF views passed on every
-port (0.14 to 1.29 ps pessimistic); the final views used by C3's swaps
-and by S15 were written so. C3's stages through routing read clock-tree
+port (0.14 to 1.29 ps pessimistic); S15 read the final views written
+so. C3's swap stage, meant to read them too, read the clock-tree views
+(``stx_e1.rst``, section 2). C3's stages through routing read clock-tree
 views written with the former guard.
 
 ``make views`` built the top's hand-off views from C3's final database for

@@ -119,3 +119,28 @@ proc vt_fix_hold {fast slow margin} {
     }
     return $swapped
 }
+
+# Setup swaps with scan_en low, which takes in the reset bypass of test
+# mode, then slew, then hold at either corner. The caller's record_stage
+# logs each round.
+proc vt_close {slow fast} {
+    set_case_analysis 0 [get_ports scan_en]
+    for {set round 0} {$round < 6} {incr round} {
+        set swaps [vt_fix_setup $slow 100]
+        record_stage "setup $round"
+        if {$swaps == 0} {
+            break
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    for {set round 0} {$round < 3} {incr round} {
+        set swaps [vt_fix_slew]
+        record_stage "slew $round"
+        if {$swaps == 0} {
+            break
+        }
+    }
+    vt_fix_hold $fast $slow 0
+    vt_fix_hold $slow $slow 0
+    record_stage hold
+}

@@ -152,27 +152,7 @@ puts "eco: $repeaters repeaters"
 # Threshold swaps
 # ==========================================================================
 
-# As in flow/stx_top/vt.tcl: setup with scan_en low, then slew, then hold
-# at either corner. None of these moves a pin or a wire.
-set_case_analysis 0 [get_ports scan_en]
-for {set round 0} {$round < 6} {incr round} {
-    set swaps [vt_fix_setup $slow 100]
-    record_stage "setup $round"
-    if {$swaps == 0} {
-        break
-    }
-}
-unset_case_analysis [get_ports scan_en]
-for {set round 0} {$round < 3} {incr round} {
-    set swaps [vt_fix_slew]
-    record_stage "slew $round"
-    if {$swaps == 0} {
-        break
-    }
-}
-vt_fix_hold $fast $slow 0
-vt_fix_hold $slow $slow 0
-record_stage hold
+vt_close $slow $fast
 check_antennas -report_file $reports/8_eco_antennas.txt
 write_db $build/8_eco.odb
 

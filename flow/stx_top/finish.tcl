@@ -41,17 +41,23 @@ foreach sram $srams {
 }
 
 # The stages through routing read the abstract of the tile's clock-tree
-# database. The final abstract has the same size, pins and M2 to M6
-# blockage, but its implant-layer and M1 obstructions follow the threshold
-# swaps of the tile's ECO (run S15 found 10 differences). The final
-# database is therefore read again from the DEF, with the final abstract
-# in place of the earlier one, so that it names the abstract that the
-# stream and the integration views carry.
+# database. The final abstract has the same size and pins, but its blocked
+# rectangle follows the final tile's content (0.18 um taller in run T6).
+# The final database is therefore read again from the DEF, with the final
+# abstract in place of the earlier one, so that it names the abstract
+# that the stream and the integration views carry.
+
+# A DEF has no core area, and read_def takes the rows' bounding box, which
+# leaves out the tiles; the floorplan's core is set again.
+set core [[ord::get_db_block] getCoreArea]
 set relink [open $final/relink.tcl w]
 foreach lef $lefs {
     puts $relink [list read_lef $lef]
 }
 puts $relink [list read_def $final/final.def]
+puts $relink "set core \[odb::Rect\]"
+puts $relink "\$core init [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+puts $relink {[ord::get_db_block] setCoreArea $core}
 puts $relink [list write_db $final/final.odb]
 close $relink
 exec openroad -threads 1 -no_init -no_splash -exit $final/relink.tcl >@ stdout 2>@ stderr

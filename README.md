@@ -20,23 +20,24 @@ is `runs/images/stx_top_route.png`.
 signed off, the top is not, and release 1.1 has not been made.** Since
 release 1.0 the top's flow repairs ahead of detailed routing, runs beside
 the tile on views of the tile's clock tree, and reads the tile's final
-views for its threshold swaps; the hub drives its word load from a
+views from its threshold swaps on; the hub drives its word load from a
 register for each tile group (design review CL-7). On that flow the top
-was built to its final GDS and signed off once (runs C3 and S15,
-`runs/stx_c3.rst`, commits 09c2b4e to 9bc1ae4): setup and hold pass at
-every corner and mode (+2.3 ps at SS, +2.7 ps hold at FF), detailed
-routing ended with no violation, and the run fails on 10 pins over the
-slew limit at SS and on the VSS drop share (1.5084%), both in
-`signoff/pending`. The tile's sign-off on its final database passes
-(S14). Flat timing of C3 fails (section Open items). No chain was run
-from an empty build folder, so no release was made. The RTL is frozen
-(see RTL freeze).
+was built to its final GDS (run C3, `runs/stx_c3.rst`), and its swaps and
+final stage were run again on the tile's final views and abstract (run
+V1, `runs/stx_e1.rst`). Its sign-off S16 meets setup and hold at every
+corner and mode (+2.3 ps at SS, +2.7 ps hold at FF), DRC, LVS and the
+tile abstract, and fails on 10 pins over the slew limit at SS, on 38
+router markers where top wires reach into the final tile abstract's
+blocked area, on the VSS drop share (1.5084%) and on `record`, all rows
+of `signoff/pending` with their causes. The tile's sign-off on its final
+database passes (S14). No chain was run from an empty build folder, so
+no release was made. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with what was
 measured at release 1.0 and, in the rows marked "present flow", with the
-top of run C3 and its sign-off S15. Each figure names the run that gave
+top of runs C3 and V1 and its sign-off S16. Each figure names the run that gave
 it and the commit it was made from; runs are listed in `runs/runs.rst`.
 Figures that rest on the SRAMs' typical-only views are estimates. The
 present flow no longer rebuilds release 1.0's top.
@@ -57,10 +58,10 @@ present flow no longer rebuilds release 1.0's top.
 | Top slew | at most 320 ps | no pin over (1 pin at 376 ps in P4) | S13, 6a18046 |
 | Top static IR drop | at most 1.5% (top's share of 2%) | VDD 1.17% (8.2 mV), VSS 1.508% (10.6 mV at `u_tile7`) | S13, 6a18046 |
 | Drop of both levels | at most 2% a rail | VDD 1.59%, VSS 1.80% (`make ir-sum`, fails on the top's share) | S13 and R13, 6a18046 |
-| Top sign-off, present flow | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (DRC, LVS, routing, levels, bench, gatesim, coverage, mutants, equiv, power among them); fails on 10 slew pins, on the tile abstract named by the layout (`macros`), on `record` against release 1.0 and on a removed pending row; VSS drop open | S15 on C3, 9bc1ae4 |
-| Top setup and hold, present flow | at least 0 | func +2.3 ps at SS, +155.7 ps at TT, +216.6 ps at FF; shift +107.6 ps at SS; hold +13.8 ps at SS, +6.5 ps at TT, +2.7 ps at FF in both modes (sign-off, extracted) | S15 on C3, 9bc1ae4 |
-| Top slew, present flow | at most 320 ps | 10 pins over at SS (worst 477.6 ps), 3 at TT, 2 at FF | S15 on C3, 9bc1ae4 |
-| Top static IR drop, present flow | at most 1.5% | VSS 1.5084% (10.56 mV at `u_tile7`), VDD 1.2146% (8.5 mV at `u_sram_queue.u_macro`), at 192.9 mW | S15 on C3, 9bc1ae4 |
+| Top sign-off, present flow | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (DRC 0, LVS, levels, bench, gatesim, coverage, mutants, equiv, power 192.9 mW among them). Failed: `routing`, 38 markers where top wires reach into the final tile abstract's blocked area (row added after the run), and `macros` only on its stale pending row (removed; `macros` then passes, folder `stx_top_macros`). Open: 10 slew pins, the VSS drop share and `record` against release 1.0 | S16 on V1, 9cba187 |
+| Top setup and hold, present flow | at least 0 | func +2.3 ps at SS, +155.7 ps at TT, +216.6 ps at FF; shift +107.6 ps at SS; hold +13.8 ps at SS, +6.5 ps at TT, +2.7 ps at FF in both modes (sign-off, extracted) | S16 on V1, 9cba187 |
+| Top slew, present flow | at most 320 ps | 10 pins over at SS (worst 477.6 ps), 3 at TT, 2 at FF; a routed repeater ECO (E1) stalled in detailed routing | S16 on V1, 9cba187; E1 |
+| Top static IR drop, present flow | at most 1.5% | VSS 1.5084% (10.56 mV at `u_tile7`), VDD 1.2146% (8.5 mV at `u_sram_queue.u_macro`), at 192.9 mW; the VSS figure is at the tile's single feed node, 5.0 to 6.8 um from the nearest VSS M6-to-M7 crossing (`runs/stx_e1.rst`, section 5) | S16 on V1, 9cba187 |
 | Top mutants and coverage | 26 of 30 and 14 of 20; 90% | mutants 26 of 30 and 17 of 20; coverage 99.3% of lines and 97.9% of branches | S13, 6a18046 |
 | Four-state reset, netlists | no control output unknown | pass on the final netlists of both levels | `make xprop` in S13, 6a18046 |
 | Flat timing, both levels | setup, hold and slew met | inside a tile +11.8 ps setup, +7.7 ps hold; into a tile -76.1 ps setup; top only -12.4 ps setup, -8.9 ps hold at a scan input; 501 pins over their slew limit at SS behind the tiles' inputs | `make flat-timing` in S13, 6a18046 |
@@ -85,7 +86,7 @@ Each exit criterion of the specification is answered in the table below.
 | Simulation shows the turnaround within 12 cycles | 10 cycles from a tile's registering of an end row's last candidate to that row's finished state being used by the next end row, counting the tile port registers: `make turnaround` runs the hub with the eight tiles and the prefix macros on three columns (9,989 checks, no early use of row state) | `make turnaround` at 6a18046 |
 | A script confirms that the south-edge pins match the neighbour's order | `scripts/check_pins.py` (`make check-pins`) finds the 324 signal pins of the placed top on the south edge in the order of `flow/pin_order.txt`; `make views-check` runs it again on the hand-off LEF | CI; S13, 6a18046 |
 | The top GDS and abstract, the netlists, constraints and measured figures are handed over | `make views` builds them from the final databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, both netlists, the SPEF of each level at each extraction corner, a standalone SDC a mode), and `make views-check` reads them back; the figures are in this README, `runs/` and `doc/integration.rst` | S13, 6a18046 |
-| Sign-off passes at every level with these targets met | **Not met.** The tile passes with the release bars (R13) and again on its present final database (S14). Release 1.0's top fails on setup (-12.5 ps on one path) and on its VSS drop share (1.508% against 1.5%). The present top meets setup and hold and fails on 10 slew pins, on the tile abstract that its layout names and on its VSS drop share (1.5084%) | R13, 6a18046; S14 and S15, 9bc1ae4 |
+| Sign-off passes at every level with these targets met | **Not met.** The tile passes with the release bars (R13) and again on its present final database (S14). Release 1.0's top fails on setup (-12.5 ps on one path) and on its VSS drop share (1.508% against 1.5%). The present top meets setup and hold and fails on 10 slew pins, on 38 router markers against the final tile abstract and on its VSS drop share (1.5084%) | R13, 6a18046; S14, 9bc1ae4; S16, 9cba187 |
 
 ## RTL freeze
 
@@ -156,10 +157,11 @@ the sign-off command on each level and the project's own checks on the
 final databases, builds the hand-off views and adds the drop of both
 levels. The top's stages through routing read views of the tile after its
 clock tree (`make tile-views`), so they run beside the tile's routing and
-ECO; the tile's abstract is the same at both stages, since its pins are
-fixed at its floorplan and its abstract blocks M1 to M6 over the whole
-outline. The threshold swaps, the final stage and sign-off read the tile's
-final views. The tile's sign-off runs beside the top's flow, and the top's
+ECO. The tile's pins are fixed at its floorplan, but its abstract blocks
+the bounding box of its content on M1 to M6, which grew by 0.18 um after
+the clock tree in run T6 (see Open items). The threshold swaps, the final
+stage and sign-off read the tile's final views, and the final database is
+read again with the final abstract. The tile's sign-off runs beside the top's flow, and the top's
 starts once the tile's has passed, so that each tile copy counts with its
 own run's power. `runs/stx_chain.rst` gives the reasons.
 
@@ -195,7 +197,8 @@ make release
 |---|---|
 | `make tile-final-views` | tile from RTL to GDS (synthesis, floorplan, grid, scan, placement, clock tree, route, ECO, fill, stream), its LEF, and a late and an early Liberty view a corner |
 | `make tile-views` | the tile's LEF and Liberty views from its clock-tree database, which the top's stages through routing read |
-| `make top-final` | top from RTL to GDS (synthesis, floorplan, grid, scan, placement with a buffer at each SRAM read pin, clock tree with a buffer at each tile's clock pin, route, the threshold swaps `top-vt` on the tile's final views, fill and stream) |
+| `make top-final` | top from RTL to GDS (synthesis, floorplan, grid, scan, placement with a buffer at each SRAM read pin, clock tree with a buffer at each tile's clock pin, route, the threshold swaps `top-vt` on the tile's final views, fill, the final database read again with the final tile abstract, and stream) |
+| `make top-eco` | outside the chain: repeaters on the top's routed nets within 10% of the slew limit, and an incremental detailed route (stalled in run E1) |
 | `make top-wires` | placement and global-route parasitics of the top's clock-tree database, and their R and C per micron by net length (`scripts/wire_rc.py`) |
 | `make top-congestion` | the top's global route on the clock-tree database, the router's table and a congestion map |
 | `make signoff-tile`, `make signoff-top` | the full sign-off run of one level |
@@ -231,22 +234,30 @@ command's electrical check.
 
 The items below are open. Those that sign-off judges are also rows of
 `signoff/pending`. `runs/stx_release.rst` gives the causes at release 1.0,
-and `runs/stx_chain.rst` and `runs/stx_c3.rst` those of the present flow.
+and `runs/stx_chain.rst`, `runs/stx_c3.rst` and `runs/stx_e1.rst` those
+of the present flow.
 
-- Top slew. The present flow's top (C3, S15) meets setup and hold at
-  every corner and mode, but 10 pins are over the 320 ps slew limit at SS
-  (worst 477.6 ps on an SRAM read net whose buffer is SLVT already). A
-  larger driver or a repeater needs a routed ECO stage, which the flow does
-  not have.
-- The top's layout names the abstract of the tile's clock-tree database,
-  which differs from the final tile's in the implant-layer and M1
-  obstructions (sign-off `macros`, S15); the final stage does not yet take
-  in the final abstract.
-- Top VSS drop 1.5084% against the top's 1.5% share (S15; VDD 1.2146%).
-  Each tile's VSS terminal reads 9.3 to 10.6 mV against 3.4 to 5.5 mV on
-  VDD. The top's M7 straps give each tile 10% fewer VSS vias than VDD
-  ones, which does not explain the gap; the cause is not found and the
-  grid is unchanged.
+- Top slew. The present flow's top (C3 and V1, S16) meets setup and hold
+  at every corner and mode, but 10 pins are over the 320 ps slew limit at
+  SS (worst 477.6 ps on an SRAM read net whose buffer is SLVT already).
+  Each of these nets crosses the SRAM column, routed at 1.7 to 2.2 times
+  its half-perimeter, and global routes of the routed netlist already show
+  them at 290 to 434 ps, so a slew repair after the route stage's last
+  global route is the next step. The routed repeater ECO `make top-eco`
+  (run E1) stalled in detailed routing at about 4,700 violations and is
+  not part of the chain.
+- Each tile abstract blocks the bounding box of the tile's content, which
+  grew by 0.18 um after the clock tree. The top is routed against the
+  clock-tree abstract, and its final database names the final one, so
+  sign-off's `routing` finds 38 markers at the tiles' corners (S16; DRC
+  on the merged GDS passes). An abstract with a fixed blocked rectangle
+  at both stages, and a top rebuilt on it, is the fix.
+- Top VSS drop 1.5084% against the top's 1.5% share (S16; VDD 1.2146%).
+  The drop analysis feeds each tile's current at one node at its centre,
+  a VDD M7 strap of the top passes within 0.4 to 1.4 um of that node and
+  the nearest VSS strap 5.0 to 6.8 um away, which gives each tile's VSS
+  terminal 9.3 to 10.6 mV against 3.4 to 5.5 mV on VDD. Moving the M7
+  straps needs a top rebuilt from its grid stage, which was not run.
 - The SRAMs' clock pins arrive 65 to 116 ps after the register mean (C3),
   which costs their read paths setup.
 - Flat timing of the present top fails only on the slew pins above; the
