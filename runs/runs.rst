@@ -373,6 +373,16 @@ give.
      - 0
      - 10,163
      - 69,803
+   * - G1
+     - stx_top
+     - C3's route stage up to detailed routing, with a second slew repair after the incremental global route (global-route parasitics; 0 pins over the slew limit, 16 before)
+     - -24.7
+     - -37.7
+     - +5.9
+     - --
+     - --
+     - --
+     - 76,744
 
 2. Records
 ==========
@@ -394,4 +404,4 @@ The runs that decided something have a record of their own:
 - ``stx_release.rst``: the top-fix stage and release 1.0 (runs P5, S13, R13).
 - ``stx_chain.rst``: repair before routing, the top beside the tile, and the wire measurement (runs X1, T6, C1, C2).
 - ``stx_c3.rst``: the hub's per-group controls, the top through its final stage and sign-off (runs S14, C3, S15).
-- ``stx_e1.rst``: the swaps on the final views, the final tile abstract, the slew ECO and the VSS drop's cause (runs V1, E1, S16).
+- ``stx_e1.rst``: the swaps on the final views, the final tile abstract, the slew ECO and the VSS drop's cause (runs V1, E1, S16, G1).

@@ -22,6 +22,9 @@ V1      the top's threshold swaps run again on the tile's final views,
 E1      a repeater ECO on V1's swapped database for the slew pins of
         S15; stopped in its detailed route, not used
 S16     the top's sign-off on V1's final database
+G1      the route stage's commands up to detailed routing on C3's
+        clock-tree database, with a second slew repair after the
+        incremental global route (section 5)
 ======  ==============================================================
 
 2. Tile views of the swap stage
@@ -146,14 +149,40 @@ Net                                         Routed   HPWL
 ``u_hub.g_half[0].u_half.word_now[391]``    163.2    88.6
 ==========================================  =======  =====
 
-Lengths are in um. Each crosses the SRAM column, where no cell can stand,
-so the fix belongs before routing: a stronger driver or a repeater on the
-near side of the column for nets that cross it, chosen at placement or
-at the route stage's repair, rather than a repeater that a routed ECO
-has to fit into the channel. The flow keeps ``make top-eco`` as a target
-outside the chain, and the final stage takes the swaps' database.
+Lengths are in um. Each crosses the SRAM column, where no cell can
+stand, so a routed ECO has to fit its repeaters into the channel between
+the SRAMs. The flow keeps ``make top-eco`` as a target outside the
+chain, and the final stage takes the swaps' database.
 
-5. Power grid
+5. Slew repair after the incremental global route (run G1)
+==========================================================
+
+G1 ran the route stage's commands up to detailed routing on C3's
+clock-tree database (eight threads in place of ten) and read the slews
+on the global routes after each step. It reproduced C3's figures, and
+showed that C3 entered detailed routing with 16 pins over the limit,
+among them the worst pins of S16 (``_60332_/A2`` 434.4 ps,
+``place19649/A`` 349.2 ps): the repair before the incremental global
+route saw none of them, and the incremental route after it, with the
+repair's 204 new cells in place, lengthened these nets. A second
+``repair_design`` with the same margins after the incremental route,
+followed by another incremental route, left no pin over:
+
+==========  ==========  ==========  ==========  ==========
+Step        Setup WNS   Hold WNS    Slew pins   Cells
+==========  ==========  ==========  ==========  ==========
+global      -25.2       -4.0        0           76,399
+repair      -24.8       +5.9        16          76,603
+second      -24.7       +5.9        0           76,744
+==========  ==========  ==========  ==========  ==========
+
+Setup is at SS and hold at FF, in ps, on global-route parasitics. After
+the second step ``_60332_/A2`` reads 51.1 ps and ``_60701_/A2`` 83.9 ps.
+``flow/stx_top/route.tcl`` now makes that second repair and logs the
+slew count at each step. Detailed routing, extraction and sign-off of a
+top routed so have not been run.
+
+6. Power grid
 =============
 
 S15's drop maps give each tile's terminal at the tile's centre (for
@@ -186,7 +215,7 @@ VSS at a quarter pitch either side of it). It changes the grid database,
 so the top must be rebuilt from its grid stage (about three hours to the
 final GDS on this machine); that was not started.
 
-6. Sign-off S16
+7. Sign-off S16
 ===============
 
 S16 ran after S14 (the tile's run) on V1's final database with the
@@ -199,7 +228,7 @@ SIGNOFF FAIL, 25 checks passed, in 5,600 s (DRC the longest):
   which nothing failed (row removed);
 - open ``electrical``: the ten slew pins of S15, unchanged (worst
   ``_60332_/A2`` 477.6 ps at SS, 444.9 ps at FF);
-- open ``ir``: VSS 1.5084% at ``u_tile7`` (section 5);
+- open ``ir``: VSS 1.5084% at ``u_tile7`` (section 6);
 - open ``record``: excepted endpoints (4,533 against 4,503), wire length
   (1.0857e6 against 1.1367e6 um) and the core area of section 3.
 
@@ -211,10 +240,36 @@ equal S15's: functional mode +2.3 ps at SS, +155.7 ps at TT, +216.6 ps at
 FF; shift +107.6 ps at SS; hold +13.8, +6.5 and +2.7 ps at SS, TT and FF
 in both modes.
 
-7. Not run or open
+``make own-checks`` on V1's final database: ``xprop``, both scan
+flushes and both SLVT shares pass (top 0.73%, whole block 0.66%).
+``floorplan-top`` failed on the core area of section 3 and passes on the
+fixed final database. ``make flat-timing`` (V1 and T6, original SDC)
+fails only on slew, on the same ten pins at SS and two at FF in both
+modes; setup and hold are met (worst slack, ps):
+
+=====  ======  ========  ========  ========  ========
+Mode   Check   inside    into a    out of a  top only
+               a tile    tile      tile
+=====  ======  ========  ========  ========  ========
+func   setup   +11.8     +100.6    +365.5    +2.3
+func   hold    +7.7      +9.3      +27.2     +2.7
+shift  setup   +4,178.8  +127.9    +2,546.1  +107.6
+shift  hold    +7.7      +9.3      +27.2     +2.7
+=====  ======  ========  ========  ========  ========
+
+Hold into a tile is 2.8 ps less than on C3's swaps (+12.1), which read
+the clock-tree views.
+
+8. Not run or open
 ==================
 
-- The slew pins of S15 remain; E1 did not converge and no fix before
-  routing was run.
-- The VSS drop (section 5).
+- The slew pins of S15 remain in S16. E1 did not converge. The second
+  repair of section 5 was judged at global route only; no top has been
+  routed or signed off with it.
+- The 38 router markers against the final tile abstract (section 3): the
+  abstracts' blocked rectangle is not yet fixed, and the top would need
+  a rebuild on the new clock-tree abstract.
+- The VSS drop (section 6): the M7 straps are unchanged.
+- The top's hand-off views were rebuilt from V1's final database before
+  the core-area fix, which changes no view's content.
 - No clean chain, no release 1.1.

@@ -22,13 +22,13 @@ proc record_stage {stage} {
     global summary
     set slow [sta::find_scene slow]
     set fast [sta::find_scene fast]
-    puts $summary [format "%-10s setup WNS %7.1f TNS %10.1f  hold WNS %7.1f TNS %10.1f ps  cells %6d" \
+    puts $summary [format "%-10s setup WNS %7.1f TNS %10.1f  hold WNS %7.1f TNS %10.1f ps  cells %6d  slew over %3d" \
         $stage \
         [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
         [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
-        [llength [[ord::get_db_block] getInsts]]]
+        [llength [[ord::get_db_block] getInsts]] [sta::max_slew_violation_count]]
     flush $summary
 }
 
@@ -66,6 +66,19 @@ global_route -end_incremental -congestion_report_file $reports/7_route_congestio
 global_connect
 estimate_parasitics -global_routing
 record_stage repair
+
+# The incremental global route above lengthens some nets that cross the
+# SRAM column: run C3 entered detailed routing with 16 pins over the slew
+# limit on these routes (434 ps at most), and ten were still over at
+# sign-off. A second repair on them left none over at global route, with
+# setup and hold unchanged (run G1).
+repair_design -slew_margin 35 -cap_margin 25
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_route_congestion_second.rpt
+global_connect
+estimate_parasitics -global_routing
+record_stage second
 check_placement -verbose
 
 # ==========================================================================

@@ -30,8 +30,11 @@ tile abstract, and fails on 10 pins over the slew limit at SS, on 38
 router markers where top wires reach into the final tile abstract's
 blocked area, on the VSS drop share (1.5084%) and on `record`, all rows
 of `signoff/pending` with their causes. The tile's sign-off on its final
-database passes (S14). No chain was run from an empty build folder, so
-no release was made. The RTL is frozen (see RTL freeze).
+database passes (S14). After S16 the route stage gained a second slew
+repair after its incremental global route, judged at global route only
+(run G1), so a rebuild from this commit differs from C3 from the route
+stage on. No chain was run from an empty build folder, so no release was
+made. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
 
@@ -61,11 +64,11 @@ present flow no longer rebuilds release 1.0's top.
 | Top sign-off, present flow | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (DRC 0, LVS, levels, bench, gatesim, coverage, mutants, equiv, power 192.9 mW among them). Failed: `routing`, 38 markers where top wires reach into the final tile abstract's blocked area (row added after the run), and `macros` only on its stale pending row (removed; `macros` then passes, folder `stx_top_macros`). Open: 10 slew pins, the VSS drop share and `record` against release 1.0 | S16 on V1, 9cba187 |
 | Top setup and hold, present flow | at least 0 | func +2.3 ps at SS, +155.7 ps at TT, +216.6 ps at FF; shift +107.6 ps at SS; hold +13.8 ps at SS, +6.5 ps at TT, +2.7 ps at FF in both modes (sign-off, extracted) | S16 on V1, 9cba187 |
 | Top slew, present flow | at most 320 ps | 10 pins over at SS (worst 477.6 ps), 3 at TT, 2 at FF; a routed repeater ECO (E1) stalled in detailed routing | S16 on V1, 9cba187; E1 |
-| Top static IR drop, present flow | at most 1.5% | VSS 1.5084% (10.56 mV at `u_tile7`), VDD 1.2146% (8.5 mV at `u_sram_queue.u_macro`), at 192.9 mW; the VSS figure is at the tile's single feed node, 5.0 to 6.8 um from the nearest VSS M6-to-M7 crossing (`runs/stx_e1.rst`, section 5) | S16 on V1, 9cba187 |
+| Top static IR drop, present flow | at most 1.5% | VSS 1.5084% (10.56 mV at `u_tile7`), VDD 1.2146% (8.5 mV at `u_sram_queue.u_macro`), at 192.9 mW; the VSS figure is at the tile's single feed node, 5.0 to 6.8 um from the nearest VSS M6-to-M7 crossing (`runs/stx_e1.rst`, section 6) | S16 on V1, 9cba187 |
 | Top mutants and coverage | 26 of 30 and 14 of 20; 90% | mutants 26 of 30 and 17 of 20; coverage 99.3% of lines and 97.9% of branches | S13, 6a18046 |
 | Four-state reset, netlists | no control output unknown | pass on the final netlists of both levels | `make xprop` in S13, 6a18046 |
 | Flat timing, both levels | setup, hold and slew met | inside a tile +11.8 ps setup, +7.7 ps hold; into a tile -76.1 ps setup; top only -12.4 ps setup, -8.9 ps hold at a scan input; 501 pins over their slew limit at SS behind the tiles' inputs | `make flat-timing` in S13, 6a18046 |
-| Flat timing, present flow | setup, hold and slew met | setup and hold met in both modes (inside a tile +11.8 ps, into +100.6 ps, out +365.5 ps, top only +2.3 ps at SS; hold +7.7, +12.1, +27.2 and +2.7 ps at FF); fails on the top's 10 slew pins at SS and 2 at FF | `make flat-timing` on C3 and T6, 4b87d80 |
+| Flat timing, present flow | setup, hold and slew met | setup and hold met in both modes (inside a tile +11.8 ps, into +100.6 ps, out +365.5 ps, top only +2.3 ps at SS; hold +7.7, +9.3, +27.2 and +2.7 ps at FF); fails on the top's 10 slew pins at SS and 2 at FF | `make flat-timing` on V1 and T6, 9cba187 |
 | SLVT share | at most 25% of cells | top 1.29%, tile 0.64%, whole block 0.78% | `make vt-top` in S13, 6a18046 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 files build; link, pin order and SDC read back; Liberty read-back fails on output hold | `make views`, `make views-check` in S13, 6a18046 |
 | Hand-off views, present flow | GDS, LEF, Liberty, netlist, SPEF, SDC | built from C3's final database; `make views-check` passes on both levels: links, 324 pins in order, standalone SDCs equal to the originals, Liberty never optimistic (tile at most 3.20 ps pessimistic, top 0.39 ps) | `make views`, `make views-check` on C3 and T6, 0e14885 |
@@ -197,7 +200,7 @@ make release
 |---|---|
 | `make tile-final-views` | tile from RTL to GDS (synthesis, floorplan, grid, scan, placement, clock tree, route, ECO, fill, stream), its LEF, and a late and an early Liberty view a corner |
 | `make tile-views` | the tile's LEF and Liberty views from its clock-tree database, which the top's stages through routing read |
-| `make top-final` | top from RTL to GDS (synthesis, floorplan, grid, scan, placement with a buffer at each SRAM read pin, clock tree with a buffer at each tile's clock pin, route, the threshold swaps `top-vt` on the tile's final views, fill, the final database read again with the final tile abstract, and stream) |
+| `make top-final` | top from RTL to GDS (synthesis, floorplan, grid, scan, placement with a buffer at each SRAM read pin, clock tree with a buffer at each tile's clock pin, route with a second slew repair after the incremental global route, the threshold swaps `top-vt` on the tile's final views, fill, the final database read again with the final tile abstract, and stream) |
 | `make top-eco` | outside the chain: repeaters on the top's routed nets within 10% of the slew limit, and an incremental detailed route (stalled in run E1) |
 | `make top-wires` | placement and global-route parasitics of the top's clock-tree database, and their R and C per micron by net length (`scripts/wire_rc.py`) |
 | `make top-congestion` | the top's global route on the clock-tree database, the router's table and a congestion map |
@@ -241,11 +244,13 @@ of the present flow.
   at every corner and mode, but 10 pins are over the 320 ps slew limit at
   SS (worst 477.6 ps on an SRAM read net whose buffer is SLVT already).
   Each of these nets crosses the SRAM column, routed at 1.7 to 2.2 times
-  its half-perimeter, and global routes of the routed netlist already show
-  them at 290 to 434 ps, so a slew repair after the route stage's last
-  global route is the next step. The routed repeater ECO `make top-eco`
-  (run E1) stalled in detailed routing at about 4,700 violations and is
-  not part of the chain.
+  its half-perimeter. The route stage entered detailed routing with 16
+  pins over the limit on its global routes after its incremental reroute
+  (run G1). The stage now repairs again after that reroute, which left no
+  pin over at global route in G1 with setup and hold unchanged; a top
+  routed and signed off so has not been made. The routed repeater ECO
+  `make top-eco` (run E1) stalled in detailed routing at about 4,700
+  violations and is not part of the chain.
 - Each tile abstract blocks the bounding box of the tile's content, which
   grew by 0.18 um after the clock tree. The top is routed against the
   clock-tree abstract, and its final database names the final one, so
