@@ -97,7 +97,7 @@ tile-final: $(if $(filter 7_eco.odb,$(TILE_ROUTED)),tile-eco,tile-route)
 
 tile-final-views: tile-final
 	@$(TILE_STAGE) $(TILE_BUILD)/views/stx_tile.lef $(TILE_BUILD)/logs/9_views_lef.log \
-	    $(TILE_BUILD)/final/final.odb flow/stx_tile/views.tcl -- \
+	    $(TILE_BUILD)/final/final.odb flow/stx_tile/views.tcl flow/views/outline_obstruction.tcl -- \
 	    env TILE_VIEW=lef $(TILE_OPENROAD5) flow/stx_tile/views.tcl
 	@for corner in slow fast typical; do \
 	    $(TILE_STAGE) $(TILE_BUILD)/views/stx_tile_$${corner}_early.lib $(TILE_BUILD)/logs/9_views_$$corner.log \

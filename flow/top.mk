@@ -44,7 +44,7 @@ TILE_VIEWS_RUN = env TILE_VIEW_ODB=$(TILE_VIEWS_ODB) TILE_VIEW_DIR=$(TOP_EARLY_V
 
 tile-views: tile-cts
 	@$(TOP_STAGE) $(TOP_EARLY_VIEWS)/stx_tile.lef $(TOP_BUILD)/logs/tile_lef.log \
-	    $(TILE_VIEWS_ODB) flow/stx_top/tile_views.tcl -- \
+	    $(TILE_VIEWS_ODB) flow/stx_top/tile_views.tcl flow/views/outline_obstruction.tcl -- \
 	    env TILE_VIEW=lef $(TILE_VIEWS_RUN) flow/stx_top/tile_views.tcl
 	@for corner in slow fast typical; do \
 	    $(TOP_STAGE) $(TOP_EARLY_VIEWS)/stx_tile_$${corner}_early.lib $(TOP_BUILD)/logs/tile_$$corner.log \

@@ -89,10 +89,13 @@ channels (for example a short on M3 between ``cand_data[446]`` and
 ``u_tile2`` at 108.687, 149.637 um, on the final rectangle's edge at
 y = 149.663 um). The decision of ``stx_chain.rst`` (section 2) therefore
 holds for the pins only: the blocked area must not depend on the tile's
-content. Writing both abstracts with a fixed blocked rectangle (the
-outline's full height, 0 to 71.82 um) would make them equal, and the
-top's stages would then have to run again from synthesis, since the
-clock-tree abstract is one of their inputs.
+content. Both abstract writers now set every obstruction to the whole
+outline (0 0 107.73 71.82 um, ``flow/views/outline_obstruction.tcl``),
+so the clock-tree and final abstracts block the same area, as
+``stx_chain.rst`` assumed. The tile halo of the top's floorplan (1.08 um)
+keeps the top's cells clear of the wider blockage. The clock-tree
+abstract is an input of every top stage, so the top must be rebuilt from
+synthesis on it; that was not run.
 
 4. Slew ECO (run E1)
 ====================
@@ -267,8 +270,8 @@ the clock-tree views.
   repair of section 5 was judged at global route only; no top has been
   routed or signed off with it.
 - The 38 router markers against the final tile abstract (section 3): the
-  abstracts' blocked rectangle is not yet fixed, and the top would need
-  a rebuild on the new clock-tree abstract.
+  abstracts now block the whole outline, and no top has been built on
+  them.
 - The VSS drop (section 6): the M7 straps are unchanged.
 - The top's hand-off views were rebuilt from V1's final database before
   the core-area fix, which changes no view's content.

@@ -17,6 +17,8 @@ read_db $build/final/final.odb
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views/stx_tile.lef
+    source flow/views/outline_obstruction.tcl
+    outline_obstruction $views/stx_tile.lef
     exit
 }
 

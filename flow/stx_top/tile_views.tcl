@@ -16,6 +16,8 @@ read_db $::env(TILE_VIEW_ODB)
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views/stx_tile.lef
+    source flow/views/outline_obstruction.tcl
+    outline_obstruction $views/stx_tile.lef
     exit
 }
 

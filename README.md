@@ -32,8 +32,8 @@ blocked area, on the VSS drop share (1.5084%) and on `record`, all rows
 of `signoff/pending` with their causes. The tile's sign-off on its final
 database passes (S14). After S16 the route stage gained a second slew
 repair after its incremental global route, judged at global route only
-(run G1), so a rebuild from this commit differs from C3 from the route
-stage on. No chain was run from an empty build folder, so no release was
+(run G1), and both tile abstracts now block the whole outline, so a
+rebuild from this commit differs from C3 from synthesis on. No chain was run from an empty build folder, so no release was
 made. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
@@ -160,11 +160,12 @@ the sign-off command on each level and the project's own checks on the
 final databases, builds the hand-off views and adds the drop of both
 levels. The top's stages through routing read views of the tile after its
 clock tree (`make tile-views`), so they run beside the tile's routing and
-ECO. The tile's pins are fixed at its floorplan, but its abstract blocks
-the bounding box of its content on M1 to M6, which grew by 0.18 um after
-the clock tree in run T6 (see Open items). The threshold swaps, the final
-stage and sign-off read the tile's final views, and the final database is
-read again with the final abstract. The tile's sign-off runs beside the top's flow, and the top's
+ECO. The tile's pins are fixed at its floorplan, and both abstracts
+block its whole outline on M1 to M6 (before this, the bounding box of its
+content, which grew by 0.18 um after the clock tree in run T6; see Open
+items). The threshold swaps, the final stage and sign-off read the
+tile's final views, and the final database is read again with the final
+abstract. The tile's sign-off runs beside the top's flow, and the top's
 starts once the tile's has passed, so that each tile copy counts with its
 own run's power. `runs/stx_chain.rst` gives the reasons.
 
@@ -251,12 +252,13 @@ of the present flow.
   routed and signed off so has not been made. The routed repeater ECO
   `make top-eco` (run E1) stalled in detailed routing at about 4,700
   violations and is not part of the chain.
-- Each tile abstract blocks the bounding box of the tile's content, which
-  grew by 0.18 um after the clock tree. The top is routed against the
-  clock-tree abstract, and its final database names the final one, so
-  sign-off's `routing` finds 38 markers at the tiles' corners (S16; DRC
-  on the merged GDS passes). An abstract with a fixed blocked rectangle
-  at both stages, and a top rebuilt on it, is the fix.
+- The tile abstracts of runs T6 and C3 block the bounding box of the
+  tile's content, which grew by 0.18 um after the clock tree. The top is
+  routed against the clock-tree abstract, and its final database names
+  the final one, so sign-off's `routing` finds 38 markers at the tiles'
+  corners (S16; DRC on the merged GDS passes). Both abstract writers now
+  block the whole outline, so the abstracts agree; no top has been
+  rebuilt on them.
 - Top VSS drop 1.5084% against the top's 1.5% share (S16; VDD 1.2146%).
   The drop analysis feeds each tile's current at one node at its centre,
   a VDD M7 strap of the top passes within 0.4 to 1.4 um of that node and
