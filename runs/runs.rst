@@ -383,6 +383,16 @@ give.
      - --
      - --
      - 76,744
+   * - W1
+     - stx_top
+     - grid stage on C3's floorplan with paired M7 straps; drop at the tiles with the tiles and SRAMs as the only loads: worst tile node 4.2 mV (7.7 on C3's grid)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 2. Records
 ==========
@@ -404,4 +414,4 @@ The runs that decided something have a record of their own:
 - ``stx_release.rst``: the top-fix stage and release 1.0 (runs P5, S13, R13).
 - ``stx_chain.rst``: repair before routing, the top beside the tile, and the wire measurement (runs X1, T6, C1, C2).
 - ``stx_c3.rst``: the hub's per-group controls, the top through its final stage and sign-off (runs S14, C3, S15).
-- ``stx_e1.rst``: the swaps on the final views, the final tile abstract, the slew ECO and the VSS drop's cause (runs V1, E1, S16, G1).
+- ``stx_e1.rst``: the swaps on the final views, the final tile abstract, the slew ECO and the VSS drop's cause (runs V1, E1, S16, G1, W1).

@@ -25,6 +25,8 @@ S16     the top's sign-off on V1's final database
 G1      the route stage's commands up to detailed routing on C3's
         clock-tree database, with a second slew repair after the
         incremental global route (section 5)
+W1      the grid stage on C3's floorplan with paired M7 straps, and a
+        drop analysis of the tiles on both grids (section 6)
 ======  ==============================================================
 
 2. Tile views of the swap stage
@@ -212,11 +214,29 @@ its grid over the whole outline, so the figure at the feed point is an
 upper bound set by the strap phase, but it is the figure that sign-off
 judges.
 
-The fix is in the top's grid stage: M7 straps placed so that both rails
-cross each tile's M6 pins as close to its centre (for example VDD and
-VSS at a quarter pitch either side of it). It changes the grid database,
-so the top must be rebuilt from its grid stage (about three hours to the
-final GDS on this machine); that was not started.
+Run W1 tried the fix at the grid stage. ``flow/stx_top/pdn.tcl`` now
+puts the M7 straps in VDD-VSS pairs 0.5 um apart, centred between the
+two tile columns' centres modulo the pitch (offset 2.448 um, so each
+tile centre lies 0.38 um from one rail's strap and 1.43 um from the
+other's). The grid stage was run on C3's floorplan, and OpenROAD's
+``analyze_power_grid`` was run on that grid database and on C3's, with
+the eight tiles at 12.15 mW and the SRAMs at 1.5 mW as the only loads
+and sources on every M9 strap (``-source_type STRAPS``). This is an
+exploration to compare the two grids, not a sign-off figure: the cells'
+current and the bumps are left out. Drop at the tiles' feed nodes (mV):
+
+======  ==========  ==========  ==========  ==========
+Tiles   VDD, C3     VSS, C3     VDD, W1     VSS, W1
+======  ==========  ==========  ==========  ==========
+west    2.76        7.53-7.60   1.38        4.14-4.22
+east    1.84        7.66-7.73   3.16        2.50-2.59
+======  ==========  ==========  ==========  ==========
+
+The worst tile node falls from 7.7 to 4.2 mV, and the grid stage gives
+the same warnings as C3's (110 PDN-0110 and 183 PDN-0195, all between M4
+and M5 at the SRAMs). The M8 and M9 straps, and so the bump feed points,
+are unchanged. A top built on this grid has not been routed or signed
+off.
 
 7. Sign-off S16
 ===============
@@ -272,7 +292,8 @@ the clock-tree views.
 - The 38 router markers against the final tile abstract (section 3): the
   abstracts now block the whole outline, and no top has been built on
   them.
-- The VSS drop (section 6): the M7 straps are unchanged.
+- The VSS drop (section 6): the paired M7 straps were judged on the grid
+  database alone; no top has been built on them.
 - The top's hand-off views were rebuilt from V1's final database before
   the core-area fix, which changes no view's content.
 - No clean chain, no release 1.1.

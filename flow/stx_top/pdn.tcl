@@ -58,6 +58,27 @@ set m9_width 1.6
 set m7_width 0.544
 set strap_centre [expr {($strap_low + $strap_high) / 2.0}]
 
+# ---- M7 pairs over the tile centres
+# The drop analysis feeds each tile's current at one node at the tile's
+# centre, on its M6 pin straps. With the rails' M7 straps half a pitch
+# apart, VSS crossed those straps 5.0 to 6.8 um from that node and VDD
+# 0.4 to 1.4 um, and the VSS drop at the tiles was 2 to 3 times VDD's
+# (run S16). The M7 straps therefore go in VDD-VSS pairs 0.5 um apart,
+# centred between the two tile columns' centres modulo the pitch.
+set m7_spacing 0.5
+set centres {}
+foreach name {u_tile3 u_tile7} {
+    set box [[$block findInst $name] getBBox]
+    set centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0 - [um [$core xMin]]}]
+    lappend centres [expr {fmod($centre, $pitch)}]
+}
+if {abs([lindex $centres 0] - [lindex $centres 1]) > $half} {
+    error "pdn: tile centres $centres lie on either side of a pitch boundary"
+}
+set pair_centre [expr {([lindex $centres 0] + [lindex $centres 1]) / 2.0}]
+set m7_offset   [expr {$pair_centre - ($m7_width + $m7_spacing) / 2.0}]
+puts "pdn: tile centres [format {%.3f %.3f} {*}$centres] um modulo $pitch, M7 pair offset [format %.3f $m7_offset]"
+
 # ==========================================================================
 # Core grid
 # ==========================================================================
@@ -67,8 +88,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7    -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $half  -offset $strap_centre
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$half - $m7_width}] \
-    -pitch $pitch -offset [expr {$half / 2.0}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$half / 2.0 - $m8_width}] \
     -pitch $half -offset $strap_centre -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$half / 2.0 - $m9_width}] \

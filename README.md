@@ -32,8 +32,9 @@ blocked area, on the VSS drop share (1.5084%) and on `record`, all rows
 of `signoff/pending` with their causes. The tile's sign-off on its final
 database passes (S14). After S16 the route stage gained a second slew
 repair after its incremental global route, judged at global route only
-(run G1), and both tile abstracts now block the whole outline, so a
-rebuild from this commit differs from C3 from synthesis on. No chain was run from an empty build folder, so no release was
+(run G1), both tile abstracts now block the whole outline, and the grid
+stage pairs its M7 straps over the tile columns (run W1), so a rebuild
+from this commit differs from C3 from synthesis on. No chain was run from an empty build folder, so no release was
 made. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
@@ -263,8 +264,11 @@ of the present flow.
   The drop analysis feeds each tile's current at one node at its centre,
   a VDD M7 strap of the top passes within 0.4 to 1.4 um of that node and
   the nearest VSS strap 5.0 to 6.8 um away, which gives each tile's VSS
-  terminal 9.3 to 10.6 mV against 3.4 to 5.5 mV on VDD. Moving the M7
-  straps needs a top rebuilt from its grid stage, which was not run.
+  terminal 9.3 to 10.6 mV against 3.4 to 5.5 mV on VDD. The grid stage
+  now puts the M7 straps in VDD-VSS pairs centred on the tile columns,
+  which took the worst tile node from 7.7 to 4.2 mV in a drop analysis of
+  the grid database with the tiles and SRAMs as the only loads (run W1);
+  no top has been built on that grid.
 - The SRAMs' clock pins arrive 65 to 116 ps after the register mean (C3),
   which costs their read paths setup.
 - Flat timing of the present top fails only on the slew pins above; the
