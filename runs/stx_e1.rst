@@ -22,6 +22,8 @@ V1      the top's threshold swaps run again on the tile's final views,
 E1      a repeater ECO on V1's swapped database for the slew pins of
         S15; stopped in its detailed route, not used
 S16     the top's sign-off on V1's final database
+S17     a partial sign-off run on the final database after the
+        core-area fix of section 3
 G1      the route stage's commands up to detailed routing on C3's
         clock-tree database, with a second slew repair after the
         incremental global route (section 5)
@@ -262,6 +264,19 @@ grid and power (192.9 mW, each tile at its own 12.15 mW). Setup and hold
 equal S15's: functional mode +2.3 ps at SS, +155.7 ps at TT, +216.6 ps at
 FF; shift +107.6 ps at SS; hold +13.8, +6.5 and +2.7 ps at SS, TT and FF
 in both modes.
+
+A partial run on the final database with the core-area fix (S17:
+``lock``, ``size``, ``placement``, ``macros``, ``routing`` and
+``record``, folder ``stx_top_s17``) passes ``macros`` (23 of 23), reads
+the core area as recorded (116,580 um2) and leaves ``routing`` (the 38
+markers) and ``record`` (wire length alone) open under their rows.
+
+``make views`` rebuilt the top's hand-off views from V1's final database
+before the core-area fix, and ``make views-check`` passes (link, pins,
+SDC read-back with a largest difference of 0.0000 ps, Liberty): the
+top's views are at most 0.42, 0.34 and 0.31 ps pessimistic at SS, TT
+and FF, the tile's final views at most 3.20, 1.99 and 1.29 ps, and no
+port is optimistic.
 
 ``make own-checks`` on V1's final database: ``xprop``, both scan
 flushes and both SLVT shares pass (top 0.73%, whole block 0.66%).

@@ -72,7 +72,7 @@ present flow no longer rebuilds release 1.0's top.
 | Flat timing, present flow | setup, hold and slew met | setup and hold met in both modes (inside a tile +11.8 ps, into +100.6 ps, out +365.5 ps, top only +2.3 ps at SS; hold +7.7, +9.3, +27.2 and +2.7 ps at FF); fails on the top's 10 slew pins at SS and 2 at FF | `make flat-timing` on V1 and T6, 9cba187 |
 | SLVT share | at most 25% of cells | top 1.29%, tile 0.64%, whole block 0.78% | `make vt-top` in S13, 6a18046 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 files build; link, pin order and SDC read back; Liberty read-back fails on output hold | `make views`, `make views-check` in S13, 6a18046 |
-| Hand-off views, present flow | GDS, LEF, Liberty, netlist, SPEF, SDC | built from C3's final database; `make views-check` passes on both levels: links, 324 pins in order, standalone SDCs equal to the originals, Liberty never optimistic (tile at most 3.20 ps pessimistic, top 0.39 ps) | `make views`, `make views-check` on C3 and T6, 0e14885 |
+| Hand-off views, present flow | GDS, LEF, Liberty, netlist, SPEF, SDC | built from V1's final database; `make views-check` passes on both levels: links, 324 pins in order, standalone SDCs equal to the originals, Liberty never optimistic (tile at most 3.20 ps pessimistic, top 0.42 ps) | `make views`, `make views-check` on V1 and T6, 9cba187 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 7,737 um2 (goal at most 7,740), 1.500:1, 68.1% routed | S11, 1be8819 |
 | Top outline | 1.25:1, long edge south | 383.616 x 307.020 um, 117,778 um2 (goal at most 117,800), 1.249:1, long edge south | `make floorplan-top` |
 | Channels | at most 12 um | 1.92 to 6.00 um between facing macros, 5.94 um between tiles | `make floorplan-top` on P3 |
