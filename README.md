@@ -78,7 +78,7 @@ present flow no longer rebuilds release 1.0's top.
 | Channels | at most 12 um | 1.92 to 6.00 um between facing macros, 5.94 um between tiles | `make floorplan-top` on P3 |
 | South-edge pin order | as `flow/pin_order.txt` | 324 pins match, on the placed top and on the hand-off LEF | `make check-pins` in CI; `make views-check` in S13, 6a18046 |
 | Cells | tile about 28,000; top 57,608 (planned after freeze) | tile 27,713 and top 57,385 as sign-off counts them after synthesis; top 76,905 placed | S13 and R13, 6a18046; P5 |
-| CI time | about 20 minutes | 774 s in a clean clone with an empty home, beside the top's route stage; 2,844 s at f5514e2 beside two flow runs | `.ci/run` at 6372dbd and f5514e2 |
+| CI time | about 20 minutes | 614 s in a clean clone with an empty home, beside a top placement; 872 s at f77da6f beside a sign-off run; 2,844 s at f5514e2 beside two flow runs | `.ci/run` at 71a8ca4, f77da6f and f5514e2 |
 
 ## Exit criteria
 
@@ -143,9 +143,9 @@ make ci
 ```
 
 This is what continuous integration runs (`.ci/run`), in four lanes side
-by side. A clean clone of 6372dbd with an empty home passed its 12
-steps in 774 s beside the top's route stage (run C3); at f5514e2, while
-two flow runs held most of the machine's cores, it took 2,844 s. It runs the model's unit
+by side. A clean clone of 71a8ca4 with an empty home passed its 12
+steps in 614 s beside a top placement; at f5514e2, while two flow runs
+held most of the machine's cores, it took 2,844 s. It runs the model's unit
 tests, the unit benches (the stage-hash test among them), the turnaround
 test, the four-state reset simulation on the RTL, `signoff run --only
 lock,design,bench,mutants,coverage` on the top, the tile flow through
