@@ -138,7 +138,7 @@ budget or a rule is missed.
 
 The closure runs found the faults below, each shown by a failing check.
 CL-1 and CL-7 changed the RTL after freeze, the others the constraints and
-the top's flow.
+the flow. CL-8 to CL-10 were judged before detailed routing only.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +219,29 @@ the top's flow.
      - hub unit bench (``tests/hub``; a stuck copy of one group's load and
        an end select taken from ``row_q`` each fail it) and the top's bench;
        setup into the end word in the next top run
+   * - CL-8
+     - Each tile abstract blocked the bounding box of the tile's content,
+       which grew by 0.18 um after the clock tree. The top, routed against
+       the clock-tree abstract, reached into the final one: 38 router
+       markers at the tiles' corners (run S16).
+     - moderate
+     - Both abstracts block the tile's whole outline.
+     - sign-off ``routing`` and ``macros`` of the next top run
+   * - CL-9
+     - The route stage repaired slew once, before its incremental global
+       route, which then lengthened nets across the SRAM column: 16 pins
+       over 320 ps on the global routes (run G1) and 10 at sign-off, up to
+       477.6 ps (run S16).
+     - moderate
+     - A second slew repair after the incremental global route (none over
+       in G1).
+     - the route stage's slew count, sign-off ``electrical`` of the next
+       top run
+   * - CL-10
+     - The top's M7 straps placed VSS 5.0 to 6.8 um from each tile's
+       centre and VDD 0.4 to 1.4 um, and the drop analysis feeds a tile's
+       current there: VSS 1.5084% against the top's 1.5% share (run S16).
+     - moderate
+     - M7 straps in VDD-VSS pairs centred on the tile columns (worst tile
+       node 7.7 to 4.2 mV on the grid alone, run W1).
+     - sign-off ``ir`` of the next top run
