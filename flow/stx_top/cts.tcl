@@ -166,7 +166,7 @@ if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+
             set box    [[$block findInst $buffer] getBBox]
             insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $buffer/A] \
                 -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 0.27}]] \
-                -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delay
+                -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delay_net
             estimate_parasitics -placement
         }
         puts [format "cts: %s registers at %.1f ps (%.1f ps routed) against a mean of %.1f ps at SS, %d delay buffers" \
