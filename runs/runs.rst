@@ -393,6 +393,16 @@ give.
      - --
      - --
      - --
+   * - C4
+     - stx_top
+     - from synthesis on commit 42e0e95 (outline-blocked tile abstracts, paired M7 straps, second slew repair), stopped at the start of detailed routing
+     - -17.4 (global route after the repairs); -61.5 after the clock tree
+     - -24.1
+     - -8.0
+     - not read
+     - --
+     - --
+     - 77,490
 
 2. Records
 ==========
@@ -414,4 +424,4 @@ The runs that decided something have a record of their own:
 - ``stx_release.rst``: the top-fix stage and release 1.0 (runs P5, S13, R13).
 - ``stx_chain.rst``: repair before routing, the top beside the tile, and the wire measurement (runs X1, T6, C1, C2).
 - ``stx_c3.rst``: the hub's per-group controls, the top through its final stage and sign-off (runs S14, C3, S15).
-- ``stx_e1.rst``: the swaps on the final views, the final tile abstract, the slew ECO and the VSS drop's cause (runs V1, E1, S16, G1, W1).
+- ``stx_e1.rst``: the swaps on the final views, the final tile abstract, the slew ECO and the VSS drop's cause (runs V1, E1, S16, S17, G1, W1, C4).

@@ -29,6 +29,9 @@ G1      the route stage's commands up to detailed routing on C3's
         incremental global route (section 5)
 W1      the grid stage on C3's floorplan with paired M7 straps, and a
         drop analysis of the tiles on both grids (section 6)
+C4      the top from synthesis on the committed flow of 42e0e95 (the
+        changes of sections 3, 5 and 6), stopped at the start of
+        detailed routing (section 8)
 ======  ==============================================================
 
 2. Tile views of the swap stage
@@ -298,7 +301,37 @@ shift  hold    +7.7      +9.3      +27.2     +2.7
 Hold into a tile is 2.8 ps less than on C3's swaps (+12.1), which read
 the clock-tree views.
 
-8. Not run or open
+8. Run C4 to global route
+=========================
+
+C4 rebuilt the top from the tile's clock-tree views (now blocked over the
+whole outline) through the route stage's repairs on commit 42e0e95, in
+its own build folder, and was stopped once detailed routing had begun,
+since it could not end within the session. Stage times: tile views
+337 s, synthesis 166 s, floorplan 21 s, grid 149 s, scan 93 s, placement
+1,388 s, clock tree 697 s, route stage to detailed routing about 22
+minutes. Figures (SS setup, FF hold, ps; slew pins over 320 ps):
+
+==================  ==========  ==========  ==========  ==========
+Step                C3 setup    C3 hold     C4 setup    C4 hold
+==================  ==========  ==========  ==========  ==========
+placement           -30.7       --          -30.5       --
+clock tree          -36.8       +7.6        -61.5       +9.1
+global route        -25.2       -4.0        -18.4       -13.2
+repair              -24.8       +5.9        -17.4       -8.0
+second repair       -24.7 (G1)  +5.9 (G1)   -17.4       -8.0
+==================  ==========  ==========  ==========  ==========
+
+C4's slew count on the global routes went from 23 to 10 at the repair
+and to 0 at the second repair, as in G1. Setup at global route is 7.3 ps
+better than C3's, but the clock-tree stage reads the reset release into
+``u_tile6`` and ``u_tile7`` 42 ps worse (-61.5 ps from
+``u_comp_rst.release_late``), and hold at FF ends at -8.0 ps after the
+route stage's repair, where C3's ended at +5.9 ps. Its cause was not
+looked into, so the flow as committed enters detailed routing with a
+hold miss at FF on global-route parasitics.
+
+9. Not run or open
 ==================
 
 - The slew pins of S15 remain in S16. E1 did not converge. The second
@@ -311,4 +344,6 @@ the clock-tree views.
   database alone; no top has been built on them.
 - The top's hand-off views were rebuilt from V1's final database before
   the core-area fix, which changes no view's content.
+- C4's hold at FF after the route stage's repair (-8.0 ps) and its
+  reset-release paths at the clock tree (section 8).
 - No clean chain, no release 1.1.

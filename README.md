@@ -34,7 +34,10 @@ database passes (S14). After S16 the route stage gained a second slew
 repair after its incremental global route, judged at global route only
 (run G1), both tile abstracts now block the whole outline, and the grid
 stage pairs its M7 straps over the tile columns (run W1), so a rebuild
-from this commit differs from C3 from synthesis on. No chain was run from an empty build folder, so no release was
+from this commit differs from C3 from synthesis on. A top built on these
+changes (run C4, stopped at the start of detailed routing) ends its
+route stage's repairs at -17.4 ps setup with no slew pin over, but at
+-8.0 ps hold at FF on global-route parasitics (C3: +5.9 ps). No chain was run from an empty build folder, so no release was
 made. The RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
@@ -269,6 +272,11 @@ of the present flow.
   which took the worst tile node from 7.7 to 4.2 mV in a drop analysis of
   the grid database with the tiles and SRAMs as the only loads (run W1);
   no top has been built on that grid.
+- A top built on the present flow (C4) was stopped at the start of
+  detailed routing. Its route stage ended its repairs at -8.0 ps hold at
+  FF on global-route parasitics, and its clock-tree stage read the reset
+  release into two tiles 42 ps worse than C3; neither cause was looked
+  into (`runs/stx_e1.rst`, section 8).
 - The SRAMs' clock pins arrive 65 to 116 ps after the register mean (C3),
   which costs their read paths setup.
 - Flat timing of the present top fails only on the slew pins above; the
