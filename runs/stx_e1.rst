@@ -307,7 +307,7 @@ the clock-tree views.
 C4 rebuilt the top from the tile's clock-tree views (now blocked over the
 whole outline) through the route stage's repairs on commit 42e0e95, in
 its own build folder, and was stopped once detailed routing had begun,
-since it could not end within the session. Stage times: tile views
+since it could not have ended in the time left. Stage times: tile views
 337 s, synthesis 166 s, floorplan 21 s, grid 149 s, scan 93 s, placement
 1,388 s, clock tree 697 s, route stage to detailed routing about 22
 minutes. Figures (SS setup, FF hold, ps; slew pins over 320 ps):
