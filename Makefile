@@ -27,6 +27,7 @@ unit-tests:
 	bash tests/cdc/run.sh
 	bash tests/hub/run.sh
 	bash tests/ir_sum/run.sh
+	bash tests/supply/run.sh
 	bash tests/stage/run.sh
 
 turnaround:

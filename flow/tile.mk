@@ -56,7 +56,7 @@ tile-scan: tile-pdn
 
 tile-place: tile-scan
 	@$(TILE_STAGE) $(TILE_BUILD)/5_place.odb $(TILE_BUILD)/logs/5_place.log \
-	    $(TILE_BUILD)/4_scan.odb flow/stx_tile/place.tcl flow/common/layout_image.py \
+	    $(TILE_BUILD)/4_scan.odb flow/stx_tile/place.tcl flow/common/layout_image.py flow/common/supply_check.tcl \
 	    flow/common/corners.tcl constraints/stx_tile.sdc -- \
 	    $(TILE_OPENROAD) flow/stx_tile/place.tcl
 

@@ -103,7 +103,7 @@ top-scan: top-pdn
 
 top-place: top-scan
 	@$(TOP_STAGE) $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/logs/5_place.log \
-	    $(TOP_BUILD)/4_scan.odb flow/stx_top/place.tcl flow/stx_top/wire_rc.tcl \
+	    $(TOP_BUILD)/4_scan.odb flow/stx_top/place.tcl flow/stx_top/wire_rc.tcl flow/common/supply_check.tcl \
 	    flow/stx_top/libraries.tcl flow/common/corners.tcl $(TOP_SDC) -- \
 	    $(TOP_OPENROAD8) flow/stx_top/place.tcl
 

@@ -52,6 +52,12 @@ check_placement -verbose
 estimate_parasitics -placement
 record_stage detailed
 
+# ---- supplies
+# Every supply terminal of every instance is on VDD or VSS; the stage
+# fails otherwise (flow/common/supply_check.tcl).
+source flow/common/supply_check.tcl
+check_supplies $reports/5_place_supply.txt
+
 # ---- reports
 report_checks -scenes slow -path_delay max -group_path_count 5 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 \

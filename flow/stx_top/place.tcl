@@ -99,6 +99,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# ---- supplies
+# The repair's new cells join VDD and VSS; then every supply terminal of
+# every instance, tiles and SRAMs too, must be on its supply net, or the
+# stage fails (flow/common/supply_check.tcl).
+global_connect
+source flow/common/supply_check.tcl
+check_supplies $reports/5_place_supply.txt
+
 estimate_parasitics -placement
 
 # ---- reports
