@@ -5,6 +5,7 @@
 module stx_ahb (
   input  logic        clk,
   input  logic        rst,
+  input  logic        released,
   input  logic        comp_rst_seen,
 
   input  logic        ahb_hsel,
@@ -31,7 +32,6 @@ module stx_ahb (
   typedef enum logic [2:0] {
     IDLE,
     ADDRESS,
-    HOLD,
     WAIT,
     ERROR_FIRST,
     ERROR_LAST
@@ -58,41 +58,32 @@ module stx_ahb (
   assign new_ack = (ack_sync != ack_seen);
 
   // ==========================================================================
-  // Reset release
+  // Reset and release window
   // ==========================================================================
 
-  // The compute reset flag comes out of its own reset at 1 and is valid two
-  // cycles after rst falls. Requests wait for it, so an access held through
-  // the release is not refused by the flag's reset value.
-  logic settle_early;
-  logic settle_late;
-  logic settling;
+  // In reset the slave is idle with ahb_hreadyout high and takes nothing.
+  // The release window is the last edge of the reset, the fourth after the
+  // pin rises, at which the reset pipeline already shows the release
+  // (released high). An address phase taken there is held one cycle in
+  // ADDRESS, since rst falls at that same edge. At the earlier edges of
+  // the release the pin's rise has not yet passed the synchronizer, so
+  // they are reset edges like any other. comp_rst_seen is valid in every
+  // cycle, since its synchronizer is not cleared by the fabric reset.
+  logic in_reset;
+  logic take;
+  logic bus_take;
+  logic refused;
 
-  always_ff @(posedge clk) begin
-    settle_early <= rst;
-    settle_late  <= settle_early;
-  end
-
-  assign settling = rst || settle_early || settle_late;
-
-  // An address phase taken while rst is still high is kept for up to four
-  // cycles, which covers the release delay of the reset synchronizer. State
-  // left over from before the reset is cleared at once. The history is taken
-  // from the bus pins alone, so it is known after four cycles of reset even
-  // when every flop starts unknown.
-  logic       take;
-  logic       bus_take;
-  logic       holding;
-  logic [3:0] take_history;
-  logic       keep;
-
+  assign in_reset = rst && !released;
   assign bus_take = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign take     = bus_take && ((state == IDLE) || (state == ERROR_LAST));
-  assign holding  = (state == ADDRESS) || (state == HOLD);
-  assign keep     = take || (holding && (take_history != 4'd0));
+  assign take     = bus_take && !in_reset && ((state == IDLE) || (state == ERROR_LAST));
 
+  // An access taken in the release window while the compute reset flag is
+  // high is refused, even when the flag has cleared by its request.
   always_ff @(posedge clk) begin
-    take_history <= {take_history[2:0], bus_take};
+    if (take) begin
+      refused <= comp_rst_seen;
+    end
   end
 
   // ==========================================================================
@@ -112,18 +103,16 @@ module stx_ahb (
       IDLE, ERROR_LAST: begin
         state_next = IDLE;
         if (take) begin
-          if (comp_rst_seen && !settling) begin
+          if (comp_rst_seen && !rst) begin
             state_next = ERROR_FIRST;
           end else begin
             state_next = ADDRESS;
           end
         end
       end
-      ADDRESS, HOLD: begin
-        data_capture = (state == ADDRESS);
-        if (settling) begin
-          state_next = HOLD;
-        end else if (comp_rst_seen) begin
+      ADDRESS: begin
+        data_capture = 1'b1;
+        if (comp_rst_seen || refused) begin
           state_next = ERROR_FIRST;
         end else begin
           send       = 1'b1;
@@ -148,7 +137,7 @@ module stx_ahb (
   end
 
   always_ff @(posedge clk) begin
-    if (rst && !keep) begin
+    if (in_reset) begin
       state         <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;

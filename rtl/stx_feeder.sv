@@ -86,17 +86,26 @@ module stx_feeder
   logic [SET_W-1:0] set_pending;
 
   logic             port_keep;
+  logic             port_take;
+  logic             port_drop;
   logic             port_discard;
   logic             port_first;
   logic             port_start;
   logic             port_end;
   logic             port_bad;
+  logic [3:0]       held;
 
+  // A beat is dropped at the port when the beats already taken and not yet
+  // popped (in the two pipeline stages and the buffer) fill the buffer, so
+  // that a dropped beat changes nothing but OVERFLOW: it is not counted,
+  // does not start or end a frame and captures no settings.
   assign port_keep    = port_valid && (synced || port_sof);
+  assign port_take    = port_keep && (held != 4'(CREDITS));
+  assign port_drop    = port_keep && (held == 4'(CREDITS));
   assign port_discard = port_valid && !port_keep;
-  assign port_first   = port_keep && (beat_count == 7'd0);
+  assign port_first   = port_take && (beat_count == 7'd0);
   assign port_start   = port_first && port_sof;
-  assign port_end     = port_keep && (beat_count == 7'd127) && (column == frame_cols - 1'b1);
+  assign port_end     = port_take && (beat_count == 7'd127) && (column == frame_cols - 1'b1);
   assign port_bad     = (port_sof && (beat_count != 7'd0)) || (port_eoc != (beat_count == 7'd127));
 
   always_ff @(posedge clk) begin
@@ -106,8 +115,8 @@ module stx_feeder
       column     <= '0;
       err_frame  <= 1'b0;
     end else begin
-      err_frame <= port_keep && port_bad;
-      if (port_keep) begin
+      err_frame <= port_take && port_bad;
+      if (port_take) begin
         synced     <= 1'b1;
         beat_count <= beat_count + 1'b1;
       end
@@ -138,7 +147,7 @@ module stx_feeder
       pipe1_valid <= 1'b0;
       pipe2_valid <= 1'b0;
     end else begin
-      pipe1_valid <= port_keep;
+      pipe1_valid <= port_take;
       pipe2_valid <= pipe1_valid;
     end
   end
@@ -149,20 +158,24 @@ module stx_feeder
   end
 
   logic              buf_push;
-  logic              buf_drop;
   logic              buf_pop;
   logic              buf_empty;
-  logic              buf_full;
   logic [BEAT_W-1:0] buf_head;
 
-  // A beat beyond the credits is dropped, except when a beat leaves in the
-  // same cycle.
-  assign buf_push = pipe2_valid && (!buf_full || buf_pop);
-  assign buf_drop = pipe2_valid && !buf_push;
+  // Every beat taken at the port has room, so the buffer takes each one.
+  assign buf_push = pipe2_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+    end else begin
+      held <= held + {3'd0, port_take} - {3'd0, buf_pop};
+    end
+  end
 
   stx_feeder_buffer #(
     .WIDTH (BEAT_W),
-    .PTR_W (3)
+    .PTR_W ($clog2(CREDITS))
   ) u_buffer (
     .clk       (clk),
     .rst       (rst),
@@ -170,15 +183,14 @@ module stx_feeder
     .push_data (pipe2_beat),
     .pop       (buf_pop),
     .head      (buf_head),
-    .empty     (buf_empty),
-    .full      (buf_full)
+    .empty     (buf_empty)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       err_overflow <= 1'b0;
     end else begin
-      err_overflow <= buf_drop;
+      err_overflow <= port_drop;
     end
   end
 
@@ -236,7 +248,7 @@ module stx_feeder
   assign issue     = cur_valid && !skip && !gnd_access && (!row_first || slot_ok);
   assign beat_done = skip || (issue && cur_half);
   assign buf_pop   = !buf_empty && (!cur_valid || beat_done);
-  assign end_clear = (beat_done && cur_end) || (buf_drop && pipe2_beat[BEAT_W-1]);
+  assign end_clear = beat_done && cur_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin

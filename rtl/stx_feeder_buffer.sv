@@ -13,8 +13,7 @@ module stx_feeder_buffer #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
-  output logic             empty,
-  output logic             full
+  output logic             empty
 );
 
   localparam int DEPTH = 1 << PTR_W;
@@ -26,7 +25,6 @@ module stx_feeder_buffer #(
 
   assign head  = entries[read_ptr];
   assign empty = (used == '0);
-  assign full  = (used == (PTR_W+1)'(DEPTH));
 
   // ---- storage -------------------------------------------------------------
   always_ff @(posedge clk) begin

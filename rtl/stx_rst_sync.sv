@@ -6,7 +6,8 @@ module stx_rst_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic released
 );
 
   logic meta;
@@ -32,5 +33,10 @@ module stx_rst_sync (
   end
 
   assign rst = scan_mode ? !rst_n : !release_late;
+
+  // The pin's rise as the first plain flop has taken it: high from the
+  // third edge after the pin rises, so that at the fourth edge rst is
+  // still high and released already is. Scan mode has no release window.
+  assign released = !scan_mode && release_early;
 
 endmodule

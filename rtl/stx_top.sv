@@ -46,30 +46,37 @@ module stx_top
   logic comp_rst_at_fab;
   logic fab_rst_at_comp;
 
+  logic fab_released;
+
   stx_rst_sync u_comp_rst (
     .clk       (comp_clk),
     .rst_n     (comp_rst_n),
     .scan_mode (scan_mode),
-    .rst       (comp_rst)
+    .rst       (comp_rst),
+    .released  ()
   );
 
   stx_rst_sync u_fab_rst (
     .clk       (fab_clk),
     .rst_n     (fab_rst_n),
     .scan_mode (scan_mode),
-    .rst       (fab_rst)
+    .rst       (fab_rst),
+    .released  (fab_released)
   );
 
+  // Each domain's reset flag is taken into the other domain by a plain
+  // two-flop synchronizer that its own reset does not clear, so that it
+  // tells the other domain's state also while its own reset is released.
   stx_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_comp_rst_at_fab (
     .clk (fab_clk),
-    .rst (fab_rst),
+    .rst (1'b0),
     .d   (comp_rst),
     .q   (comp_rst_at_fab)
   );
 
   stx_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_fab_rst_at_comp (
     .clk (comp_clk),
-    .rst (comp_rst),
+    .rst (1'b0),
     .d   (fab_rst),
     .q   (fab_rst_at_comp)
   );
@@ -108,6 +115,7 @@ module stx_top
   stx_ahb u_ahb (
     .clk             (fab_clk),
     .rst             (fab_rst),
+    .released        (fab_released),
     .comp_rst_seen   (comp_rst_at_fab),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),

@@ -75,6 +75,7 @@ module stx_tb;
   `include "stx_tb_ahb.svh"
   `include "stx_tb_stream.svh"
   `include "stx_tb_sink.svh"
+  `include "stx_tb_overflow.svh"
   `include "stx_tb_runs.svh"
 
 endmodule

@@ -339,6 +339,9 @@
     if (held_longest < COLUMN_CYCLES + CANDIDATE_CYCLES)
       fail($sformatf("longest hold %0d cycles, below %0d: the stall did not span a column",
                      held_longest, COLUMN_CYCLES + CANDIDATE_CYCLES));
+
+    // beat into the full buffer
+    run_overflow();
   endtask
 
   // ==========================================================================
@@ -439,12 +442,82 @@
   // Fabric reset in mid-traffic
   // ==========================================================================
 
-  // first to fourth edge of the release, then the flag's two stages
-  localparam int RELEASE_WAIT = 5;
+  // A fabric reset is seen by the slave at the third edge after the pin
+  // falls and lasts to the fourth edge after the pin rises.
+  localparam int RESET_SEEN_EDGE = 3;
+  localparam int RELEASE_EDGE    = 4;
+
+  int edge_status;
+  int edge_waits;
+
+  // One word write driven past the master, with its address phase at the
+  // at_edge-th fabric edge from now, and its data phase to the end
+  task automatic edge_write(input int at_edge, input logic [11:0] addr, input logic [31:0] data);
+    bit first_error;
+    if (at_edge > 1) begin
+      repeat (at_edge - 1) @(posedge fab_clk);
+      #(DRIVE_NS);
+    end
+    bus_ours        = 1'b0;
+    bus_other_ready = 1'b1;
+    ahb_hsel        = 1'b1;
+    ahb_htrans      = 2'b10;
+    ahb_haddr       = addr;
+    ahb_hwrite      = 1'b1;
+    ahb_hsize       = 3'd2;
+    @(posedge fab_clk);
+    #(DRIVE_NS);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    bus_ours   = 1'b1;
+
+    edge_waits  = 0;
+    first_error = 0;
+    forever begin
+      @(posedge fab_clk);
+      if (ahb_hreadyout === 1'b1) break;
+      first_error = (ahb_hresp === 1'b1);
+      edge_waits++;
+      if (edge_waits > ACC_TIMEOUT) begin
+        fail_fatal($sformatf("write 0x%03h at edge %0d: no response", addr, at_edge));
+        break;
+      end
+    end
+    edge_status = (ahb_hresp === 1'b1) ? ACC_ERROR : ACC_OKAY;
+    if (edge_status == ACC_ERROR && !first_error)
+      fail($sformatf("write 0x%03h at edge %0d: ERROR without a first cycle with ahb_hreadyout low",
+                     addr, at_edge));
+    #(DRIVE_NS);
+    bus_ours = 1'b0;
+  endtask
+
+  // Ready and OKAY from the fourth edge after the pin falls to the edge at
+  // which the reset ends; started just after the pin falls.
+  task automatic reset_ready_watch(input string what);
+    int edges;
+    int after_rise;
+    edges      = 0;
+    after_rise = 0;
+    while (after_rise < RELEASE_EDGE) begin
+      @(posedge fab_clk);
+      edges++;
+      if (fab_rst_n === 1'b1) after_rise++;
+      if (edges > RESET_SEEN_EDGE && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("%s: ahb_hreadyout %b and ahb_hresp %b at fabric edge %0d of the reset",
+                       what, ahb_hreadyout, ahb_hresp, edges));
+    end
+  endtask
+
+  initial begin : power_up_ready
+    reset_ready_watch("power-up reset");
+  end
 
   task automatic run_reset_fab();
     logic [31:0] columns;
+    logic [31:0] trans_old;
     int          span;
+    int          entry_edge;
 
     load_case("random");
     watchdog_ns = $realtime + 30000.0 + case_cols * 16000.0;
@@ -472,33 +545,43 @@
         #(reset_ns);
         fab_reset_release();
       end
+      reset_ready_watch("reset_fab");
     join_none
+
+    // TRANS0 write meeting the second to fourth edge of the reset
+    entry_edge = rnd_range(2, 4);
+    trans_old  = model_set[8];
+    edge_write(entry_edge, REG_TRANS, fresh_value(8));
+    note($sformatf("TRANS0 write at edge %0d of the fabric reset ended %s after %0d waits", entry_edge,
+                   status_text(edge_status), edge_waits));
+
+    // Address phases at the first four edges of the release, then an
+    // ordinary one
     wait (fab_rst_n === 1'b1);
     bus_random = 0;
     acc_clear();
     acc_add(REG_HMAX,  1'b0, 3'd2, '0);
-    acc_add(REG_TRANS, 1'b1, 3'd2, model_set[8]);
+    acc_add(REG_TRANS, 1'b1, 3'd2, fresh_value(8));
     acc_add(REG_ID,    1'b0, 3'd2, '0);
     acc_add(REG_TRANS, 1'b0, 3'd2, '0);
     acc_add(REG_COLUMNS, 1'b0, 3'd2, '0);
     ahb_run(1);
+    model_set[8] = trans_old;
     check_okay("accesses from the fabric reset release");
 
-    // The first address phase, taken on the first edge after the pin rose,
-    // waits for the release on the fourth edge and for the two stages of
-    // the compute reset flag, and then takes as long as an ordinary access.
+    // The first three still meet the reset: each ends OKAY in one cycle and
+    // has no effect. The fourth is held to the release and then takes as
+    // long as an ordinary access.
     if (acc_taken[0] - fab_rise_at > 2.0 * FAB_HALF_NS)
       fail($sformatf("access at the fabric reset release taken %0.3f ns after the pin rose",
                      acc_taken[0] - fab_rise_at));
-    else if (fab_cycles(acc_taken[0], acc_done[0]) != RELEASE_WAIT + span)
-      fail($sformatf("access at the fabric reset release took %0d fabric cycles, expected %0d (%0d for an ordinary access)",
-                     fab_cycles(acc_taken[0], acc_done[0]), RELEASE_WAIT + span, span));
-    if (acc_rdata[0] !== model_set[0])
-      fail($sformatf("HMAX read at the fabric reset release: expected %08h, seen %08h",
-                     model_set[0], acc_rdata[0]));
-    if (acc_rdata[2] !== ID_VALUE)
-      fail($sformatf("ID read after the fabric reset: expected %08h, seen %08h", ID_VALUE,
-                     acc_rdata[2]));
+    for (int i = 0; i < RELEASE_EDGE - 1; i++)
+      if (fab_cycles(acc_taken[i], acc_done[i]) != 1)
+        fail($sformatf("AHB %s at edge %0d of the fabric release took %0d fabric cycles, expected 1",
+                       acc_text(i), i + 1, fab_cycles(acc_taken[i], acc_done[i])));
+    if (fab_cycles(acc_taken[RELEASE_EDGE - 1], acc_done[RELEASE_EDGE - 1]) != span)
+      fail($sformatf("access held at the fabric reset release took %0d fabric cycles, expected %0d as an ordinary access",
+                     fab_cycles(acc_taken[RELEASE_EDGE - 1], acc_done[RELEASE_EDGE - 1]), span));
     if (acc_rdata[3] !== model_set[8])
       fail($sformatf("TRANS0 read after the fabric reset: expected %08h, seen %08h",
                      model_set[8], acc_rdata[3]));
@@ -617,6 +700,7 @@
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] extra_value;
+    logic [31:0] extra_old;
     logic [31:0] data;
     realtime     taken;
     realtime     done;
@@ -663,6 +747,7 @@
     if (comp) wait (comp_rises == rises + 1);
     else      wait (fab_rises == rises + 1);
     extra_value = fresh_value(extra);
+    extra_old   = model_set[extra];
     acc_clear();
     if (step % 2 == 0) acc_add(setting_addr(extra), 1'b1, 3'd2, extra_value);
     else               acc_add(REG_ID, 1'b0, 3'd2, '0);
@@ -678,11 +763,12 @@
         fail($sformatf("%s: ID read at release returned %08h", what, data));
       wait_credits(what);
     end else begin
-      if (first_status != ACC_OKAY)
-        fail($sformatf("%s: access presented at the fabric reset release ended with %s", what,
-                       status_text(first_status)));
-      else if (step % 2 == 1 && data !== ID_VALUE)
-        fail($sformatf("%s: ID read at release returned %08h", what, data));
+      // The first edge of the release is still in reset: OKAY at once and
+      // no effect
+      model_set[extra] = extra_old;
+      if (first_status != ACC_OKAY || fab_cycles(acc_taken[0], acc_done[0]) != 1)
+        fail($sformatf("%s: access presented at the fabric reset release ended with %s after %0d fabric cycles, expected OKAY after 1",
+                       what, status_text(first_status), fab_cycles(acc_taken[0], acc_done[0])));
       repeat (8) @(posedge fab_clk);
     end
 
@@ -727,6 +813,104 @@
     bus_release();
   endtask
 
+  // A TRANS0 write meets the second, third or fourth edge after the
+  // fabric pin falls. From the fourth edge to the end of the reset the slave
+  // shows ready and OKAY, and the write has no effect.
+  task automatic bridge_reset_entry();
+    string what;
+    for (int at_edge = 2; at_edge <= RELEASE_EDGE; at_edge++) begin
+      what = $sformatf("TRANS0 write at edge %0d of a fabric reset", at_edge);
+      bus_acquire();
+      @(posedge fab_clk);
+      #(PIN_NS);
+      fab_reset_assert();
+      fork
+        begin
+          #(reset_ns);
+          fab_reset_release();
+        end
+        reset_ready_watch(what);
+        edge_write(at_edge, REG_TRANS, fresh_value(8));
+      join
+      bus_release();
+      repeat (8) @(posedge fab_clk);
+      reg_check(REG_TRANS, model_set[8], what);
+    end
+  endtask
+
+  // OKAY without effect, OKAY with effect, ERROR
+  int race_counts [3];
+
+  // Both resets end, the compute pin 0 to 2 fabric cycles after the fabric
+  // pin, and a START_PRIOR0 write meets the first to fourth edge after the
+  // fabric pin rose. At the first three edges it ends OKAY at once without
+  // effect. At the fourth it is held and refused while the compute reset
+  // flag is high, which is certain unless the compute pin rises more than
+  // three compute cycles before the second edge.
+  task automatic bridge_release_race();
+    real         first_edge;
+    real         certain;
+    real         comp_delay;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          performed;
+    string       what;
+
+    foreach (race_counts[i]) race_counts[i] = 0;
+    first_edge = 2.0 * FAB_HALF_NS - PIN_NS;
+    certain    = first_edge + 2.0 * FAB_HALF_NS - 3.0 * period_ns;
+    for (int at_edge = 1; at_edge <= RELEASE_EDGE; at_edge++)
+      for (int delay_index = 0; delay_index < 12; delay_index++) begin
+        if (delay_index < 11) comp_delay = delay_index * 0.4 * FAB_HALF_NS;
+        else                  comp_delay = first_edge + FAB_HALF_NS;
+        what  = $sformatf("START_PRIOR0 write at edge %0d of the fabric release, compute pin %0.3f ns later",
+                          at_edge, comp_delay);
+        value = fresh_value(2);
+
+        // both resets, released on an edge of the sweep
+        bus_acquire();
+        @(posedge fab_clk);
+        #(PIN_NS);
+        comp_reset_assert();
+        fab_reset_assert();
+        repeat (int'(reset_ns / (2.0 * FAB_HALF_NS)) + 1) @(posedge fab_clk);
+        #(PIN_NS);
+        fab_reset_release();
+        fork
+          begin
+            #(comp_delay);
+            comp_reset_release();
+          end
+          edge_write(at_edge, REG_START_PRIOR, value);
+        join
+        bus_release();
+        wait_credits(what);
+
+        // effect from the register itself
+        reg_read(REG_START_PRIOR, data);
+        performed = (data === (value & setting_mask(2)));
+        if (!performed && data !== setting_reset(2))
+          fail($sformatf("%s: START_PRIOR0 reads %08h", what, data));
+        race_counts[(edge_status == ACC_ERROR) ? 2 : performed]++;
+        if (at_edge < RELEASE_EDGE) begin
+          if (edge_status != ACC_OKAY || edge_waits != 0 || performed)
+            fail($sformatf("%s: %s after %0d waits, effect %0d; expected OKAY at once without effect",
+                           what, status_text(edge_status), edge_waits, performed));
+        end else if (edge_status == ACC_ERROR) begin
+          if (performed) fail($sformatf("%s: refused write took effect", what));
+        end else begin
+          if (comp_delay >= certain)
+            fail($sformatf("%s: held write ended OKAY in the compute reset, effect %0d", what,
+                           performed));
+          else if (!performed)
+            fail($sformatf("%s: held write ended OKAY without effect", what));
+        end
+        model_set[2] = data;
+      end
+    note($sformatf("writes at the fabric release with the compute reset: %0d OKAY without effect, %0d OKAY with effect, %0d ERROR",
+                   race_counts[0], race_counts[1], race_counts[2]));
+  endtask
+
   task automatic run_bridge();
     int          span;
     int          step;
@@ -759,6 +943,8 @@
     note($sformatf("%0d resets; targets at a compute reset: %0d OKAY, %0d ERROR; at a fabric reset: %0d OKAY, %0d aborted",
                    step, bridge_seen[1][ACC_OKAY], bridge_seen[1][ACC_ERROR], bridge_seen[0][ACC_OKAY],
                    bridge_seen[0][ACC_ABORTED]));
+    bridge_reset_entry();
+    bridge_release_race();
     bus_pipeline = 1;
   endtask
 

@@ -60,6 +60,7 @@ module tb_bridge;
   int skew_ack  = 0;
 
   logic comp_rst_late;
+  logic fab_released;
   logic fab_rst_late;
   logic br_req_late;
   logic br_ack_late;
@@ -68,26 +69,28 @@ module tb_bridge;
     .clk       (comp_clk),
     .rst_n     (comp_rst_n),
     .scan_mode (1'b0),
-    .rst       (comp_rst)
+    .rst       (comp_rst),
+    .released  ()
   );
 
   stx_rst_sync u_fab_rst (
     .clk       (fab_clk),
     .rst_n     (fab_rst_n),
     .scan_mode (1'b0),
-    .rst       (fab_rst)
+    .rst       (fab_rst),
+    .released  (fab_released)
   );
 
   stx_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_comp_rst_at_fab (
     .clk (fab_clk),
-    .rst (fab_rst),
+    .rst (1'b0),
     .d   (comp_rst_late),
     .q   (comp_rst_at_fab)
   );
 
   stx_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_fab_rst_at_comp (
     .clk (comp_clk),
-    .rst (comp_rst),
+    .rst (1'b0),
     .d   (fab_rst_late),
     .q   (fab_rst_at_comp)
   );
@@ -140,6 +143,7 @@ module tb_bridge;
   stx_ahb u_ahb (
     .clk           (fab_clk),
     .rst           (fab_rst),
+    .released      (fab_released),
     .comp_rst_seen (comp_rst_at_fab),
     .ahb_hsel      (hsel),
     .ahb_haddr     (haddr),
@@ -261,11 +265,15 @@ module tb_bridge;
     int          gap;
   } xfer_t;
 
+  // rise_edge counts the fabric edges from the pin's rise to the address
+  // phase, and waits the data-phase cycles with hready low.
   typedef struct {
     xfer_t       x;
     bit          err;
     bit          aborted;
     logic [31:0] rdata;
+    int          rise_edge;
+    int          waits;
   } result_t;
 
   xfer_t   pending_q [$];
@@ -277,6 +285,9 @@ module tb_bridge;
   xfer_t d_x;
   int    gap_left = -1;
   bit    taken    = 1'b0;
+  int    rise_edges  = 0;
+  int    d_rise_edge = 0;
+  int    d_waits     = 0;
 
   logic  dsel_other = 1'b0;
   logic  other_hsel = 1'b0;
@@ -306,11 +317,13 @@ module tb_bridge;
   always @(posedge fab_clk or negedge fab_rst_n) begin
     taken = 1'b0;
     if (!fab_rst_n) begin
+      rise_edges = 0;
       if (a_valid) begin
-        done_q.push_back('{x: a_x, err: 1'b0, aborted: 1'b1, rdata: '0});
+        done_q.push_back('{x: a_x, err: 1'b0, aborted: 1'b1, rdata: '0, rise_edge: 0, waits: 0});
       end
       if (d_valid) begin
-        done_q.push_back('{x: d_x, err: 1'b0, aborted: 1'b1, rdata: '0});
+        done_q.push_back('{x: d_x, err: 1'b0, aborted: 1'b1, rdata: '0, rise_edge: d_rise_edge,
+                           waits: d_waits});
       end
       a_valid    = 1'b0;
       d_valid    = 1'b0;
@@ -319,13 +332,20 @@ module tb_bridge;
       other_hsel <= 1'b0;
       htrans     <= 2'b00;
       dsel_other <= 1'b0;
-    end else if (hready) begin
+    end else if (!hready) begin
+      rise_edges++;
+      d_waits++;
+    end else begin
+      rise_edges++;
       if (d_valid) begin
-        done_q.push_back('{x: d_x, err: hresp, aborted: 1'b0, rdata: hrdata});
+        done_q.push_back('{x: d_x, err: hresp, aborted: 1'b0, rdata: hrdata, rise_edge: d_rise_edge,
+                           waits: d_waits});
       end
-      d_valid = a_valid;
-      d_x     = a_x;
-      taken   = a_valid && !a_x.other;
+      d_valid     = a_valid;
+      d_x         = a_x;
+      d_rise_edge = rise_edges;
+      d_waits     = 0;
+      taken       = a_valid && !a_x.other;
       if (a_valid) begin
         hwdata <= a_x.wdata;
       end
@@ -532,6 +552,12 @@ module tb_bridge;
     return bank;
   endfunction
 
+  // An address phase at the first to third edge after the fabric pin rose
+  // still meets the reset: it ends OKAY at once and has no effect.
+  function automatic bit before_window(input result_t r);
+    return r.rise_edge >= 1 && r.rise_edge <= 3;
+  endfunction
+
   // Check a completed transfer against the model
   task automatic check_result(input result_t r);
     bit          err;
@@ -539,6 +565,12 @@ module tb_bridge;
     bit          check_data;
     if (r.x.other) begin
       check(!r.err && !r.aborted, "transfer to the other slave");
+      return;
+    end
+    if (before_window(r)) begin
+      check(!r.aborted && !r.err && r.waits == 0,
+            $sformatf("%s %h at edge %0d after the fabric release: aborted %0d, response %0d, %0d waits",
+                      r.x.write ? "write" : "read", r.x.addr, r.rise_edge, r.aborted, r.err, r.waits));
       return;
     end
     model_access(r.x, err, rdata, check_data);
@@ -753,8 +785,12 @@ module tb_bridge;
   // Address phases during the fabric reset release
   // ==========================================================================
 
+  int window_counts [0:5];
+
   task automatic release_window();
     xfer_t list [$];
+    int    base;
+    int    performed;
     for (int delay = 0; delay < 8; delay++) begin
       fab_rst_n = 1'b0;
       fab_cycles(26);
@@ -767,12 +803,205 @@ module tb_bridge;
       foreach (list[i]) begin
         pending_q.push_back(list[i]);
       end
+      base      = effects();
       fab_rst_n = 1'b1;
       wait_done(3, "release window");
+      performed = 0;
       foreach (done_q[i]) begin
         check_result(done_q[i]);
+        window_counts[(done_q[i].rise_edge < 5) ? done_q[i].rise_edge : 5]++;
+        if (!before_window(done_q[i])) begin
+          performed++;
+        end
       end
+      check(effects() == base + performed,
+            $sformatf("release window, delay %0d: %0d effects, expected %0d", delay, effects() - base,
+                      performed));
       done_q.delete();
+    end
+  endtask
+
+  // ==========================================================================
+  // Address phases at the start of a fabric reset
+  // ==========================================================================
+
+  // Word write driven past the master, whose address phase meets the next
+  // edge; end_address then returns the bus to IDLE and drives the data.
+  task automatic present_write(input logic [11:0] addr);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = addr;
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+  endtask
+
+  task automatic end_address(input logic [31:0] wdata);
+    #1;
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = wdata;
+  endtask
+
+  int entry_cases = 0;
+
+  // The pin falls between two edges and a TRANS0 write meets the second,
+  // third or fourth edge after it. From the fourth edge to the end of the
+  // reset the slave shows ready and OKAY, and the write has no effect.
+  task automatic reset_entry();
+    xfer_t       list [$];
+    int          fall_offset;
+    int          base;
+    int          edges;
+    int          low_cycles;
+    logic [31:0] value;
+    low_cycles = 24;
+    for (int at_edge = 2; at_edge <= 4; at_edge++) begin
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        value = 32'(m_trans[0] ^ 16'(1 + $urandom_range(16'hFFFE)));
+        base  = effects();
+        fall_offset = 1 + $urandom_range(fab_period - 2);
+        @(posedge fab_clk);
+        #(fall_offset);
+        fab_rst_n = 1'b0;
+
+        // Write at the chosen edge
+        fab_cycles(at_edge - 1);
+        #1;
+        present_write(12'h040);
+        fab_cycles(1);
+        end_address(value);
+
+        // Ready and OKAY from the fourth edge to the end of the reset
+        edges = at_edge;
+        while (edges < low_cycles + 6) begin
+          @(posedge fab_clk);
+          edges++;
+          if (edges >= 4) begin
+            check(hreadyout && !hresp_slave,
+                  $sformatf("write at edge %0d of a fabric reset: edge %0d shows hreadyout %b hresp %b",
+                            at_edge, edges, hreadyout, hresp_slave));
+          end
+          if (edges == low_cycles) begin
+            #(fall_offset);
+            fab_rst_n = 1'b1;
+          end
+        end
+        while (fab_rst || comp_rst_at_fab) begin
+          fab_cycles(1);
+        end
+        fab_cycles(2);
+        check(effects() == base, $sformatf("write at edge %0d of a fabric reset took effect", at_edge));
+
+        list.delete();
+        list.push_back(make_xfer(12'h040, 1'b0, '0));
+        run_checked(list, "TRANS0 after a write at a fabric reset");
+        entry_cases++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Write at the fabric release while the compute domain leaves reset
+  // ==========================================================================
+
+  int race_okay_without = 0;
+  int race_okay_with    = 0;
+  int race_error        = 0;
+
+  // Both resets end, the compute pin 0 to 2 fabric cycles after the fabric
+  // pin, and a START_PRIOR0 write meets the first to fourth edge after the
+  // fabric pin's rise. Before the fourth edge it ends OKAY at once without
+  // effect. At the fourth edge it is held, and it is refused if the compute
+  // reset flag is high at its address phase or at any later edge.
+  task automatic release_race();
+    xfer_t       list [$];
+    int          rise_offset;
+    int          comp_delay;
+    int          base;
+    int          waits;
+    bit          flag_seen;
+    bit          err;
+    bit          performed;
+    logic [31:0] value;
+    for (int at_edge = 1; at_edge <= 4; at_edge++) begin
+      for (int delay_index = 0; delay_index < 12; delay_index++) begin
+        comp_rst_n = 1'b0;
+        fab_rst_n  = 1'b0;
+        fab_cycles(26);
+        model_comp_reset();
+        value       = 32'(1 + $urandom_range(20'hFFFFE));
+        base        = effects();
+        rise_offset = 1 + $urandom_range(fab_period - 2);
+        if (delay_index < 11) begin
+          comp_delay = delay_index * 2 * fab_period / 10;
+        end else begin
+          comp_delay = fab_period - rise_offset + fab_period / 2;
+        end
+        @(posedge fab_clk);
+        #(rise_offset);
+        fab_rst_n = 1'b1;
+
+        fork
+          begin
+            #(comp_delay);
+            comp_rst_n = 1'b1;
+          end
+          begin
+            // Address phase at the chosen edge, then its data phase
+            if (at_edge > 1) begin
+              fab_cycles(at_edge - 1);
+              #1;
+            end
+            present_write(12'h020);
+            @(posedge fab_clk);
+            flag_seen = comp_rst_at_fab;
+            end_address(value);
+            waits = 0;
+            forever begin
+              @(posedge fab_clk);
+              if (hreadyout) begin
+                break;
+              end
+              waits++;
+              flag_seen = flag_seen || comp_rst_at_fab;
+            end
+            err = hresp_slave;
+          end
+        join
+
+        while (fab_rst || comp_rst_at_fab || fab_rst_at_comp) begin
+          fab_cycles(1);
+        end
+        fab_cycles(4);
+        performed = (effects() != base);
+        check(effects() - base <= 1, "more than one effect of one write");
+
+        if (at_edge < 4) begin
+          check(!err && waits == 0 && !performed,
+                $sformatf("write at edge %0d of the release, compute pin %0d ps later: response %0d, %0d waits, effect %0d",
+                          at_edge, comp_delay, err, waits, performed));
+        end else if (flag_seen) begin
+          check(err && !performed,
+                $sformatf("held write with the compute reset flag seen, compute pin %0d ps later: response %0d, effect %0d",
+                          comp_delay, err, performed));
+        end else begin
+          check(!err && performed,
+                $sformatf("held write after the compute reset, compute pin %0d ps later: response %0d, effect %0d",
+                          comp_delay, err, performed));
+        end
+        if (err) begin
+          race_error++;
+        end else if (performed) begin
+          race_okay_with++;
+          m_prior[0] = value[19:0];
+        end else begin
+          race_okay_without++;
+        end
+
+        list.delete();
+        list.push_back(make_xfer(12'h020, 1'b0, '0));
+        run_checked(list, "START_PRIOR0 after the release");
+      end
     end
   endtask
 
@@ -836,12 +1065,16 @@ module tb_bridge;
       #($urandom_range(1665));
       wait_done(1, "shot");
       shot_result = done_q.pop_front();
-      // Read back from the first cycle after the release
+      // Read back from the first cycle after the release. The first two
+      // reads meet the reset and are repeated at the end.
       for (int i = 0; i < prior_count; i++) begin
         list.push_back(make_xfer((i == 1) ? 12'h008 : 12'h400 + 12'(4 * word[i]), 1'b0, '0));
       end
       list.push_back(make_xfer(12'h400 + 12'(4 * spare), 1'b0, '0));
       list.push_back(make_xfer(12'h008, 1'b0, '0));
+      for (int i = 0; i < 2; i++) begin
+        list.push_back(make_xfer((i == 1) ? 12'h008 : 12'h400 + 12'(4 * word[i]), 1'b0, '0));
+      end
       foreach (list[i]) begin
         pending_q.push_back(list[i]);
       end
@@ -880,6 +1113,11 @@ module tb_bridge;
       readbacks = list.size();
     end
     wait_done(readbacks, "read back");
+    foreach (done_q[i]) begin
+      if (before_window(done_q[i])) begin
+        readbacks--;
+      end
+    end
 
     // The shot has an effect at most once, and nothing else happened
     extra    = effects() - (base + prior_count + readbacks);
@@ -932,6 +1170,7 @@ module tb_bridge;
     end
     for (int k = 0; k < 6; k++) begin
       outcome[k] = 0;
+      window_counts[k] = 0;
     end
 
     reset_both();
@@ -944,6 +1183,8 @@ module tb_bridge;
     in_frame    = 1'b0;
     random_traffic(200);
     release_window();
+    reset_entry();
+    release_race();
 
     // Each reset alone over the handshake, after odd and even access counts
     for (int skew_case = 0; skew_case < 4; skew_case++) begin
@@ -964,6 +1205,11 @@ module tb_bridge;
              request_count, reset_takes, outcome[0], outcome[1], outcome[2], outcome[3], outcome[4]);
     check(outcome[0] > 0 && outcome[1] > 0 && outcome[2] > 0 && outcome[3] > 0 && outcome[4] > 0,
           "every outcome of an interrupted access seen");
+    $display("bridge: address phases at release edges 1, 2, 3, 4 and later: %0d %0d %0d %0d %0d; %0d writes at a fabric reset; writes at the release with the compute reset: OKAY %0d without and %0d with effect, ERROR %0d",
+             window_counts[1], window_counts[2], window_counts[3], window_counts[4], window_counts[5],
+             entry_cases, race_okay_without, race_okay_with, race_error);
+    check(window_counts[2] > 0 && window_counts[3] > 0 && window_counts[4] > 0,
+          "address phases at the second, third and fourth edge of the release");
     if (errors == 0) begin
       $display("PASS tb_bridge");
     end else begin

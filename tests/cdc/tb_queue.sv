@@ -65,26 +65,28 @@ module tb_queue;
     .clk       (comp_clk),
     .rst_n     (comp_rst_n),
     .scan_mode (1'b0),
-    .rst       (comp_rst)
+    .rst       (comp_rst),
+    .released  ()
   );
 
   stx_rst_sync u_fab_rst (
     .clk       (fab_clk),
     .rst_n     (fab_rst_n),
     .scan_mode (1'b0),
-    .rst       (fab_rst)
+    .rst       (fab_rst),
+    .released  ()
   );
 
   stx_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_comp_rst_at_fab (
     .clk (fab_clk),
-    .rst (fab_rst),
+    .rst (1'b0),
     .d   (comp_rst_late),
     .q   (comp_rst_at_fab)
   );
 
   stx_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_fab_rst_at_comp (
     .clk (comp_clk),
-    .rst (comp_rst),
+    .rst (1'b0),
     .d   (fab_rst_late),
     .q   (fab_rst_at_comp)
   );

@@ -309,6 +309,7 @@ module tb_feeder;
   // ==========================================================================
 
   bit sender_abort = 1'b0;
+  bit sender_done  = 1'b0;
 
   task automatic present(input logic [127:0] data, input bit sof, input bit eoc,
                          input bit frame_start, input bit use_credit);
@@ -422,6 +423,17 @@ module tb_feeder;
     end
   endtask
 
+  // Outside a frame a ground request holds off the row issue. Requesting in
+  // every cycle from the issue of the given row of the next column on stops
+  // the feeder there until gnd_req falls.
+  task automatic block_issue_after(input logic [7:0] row);
+    do @(negedge clk); while (!(proc_read && (gmem_addr == 8'd0)));
+    do @(negedge clk); while (!(proc_read && (gmem_addr == row)));
+    @(negedge clk);
+    gnd_req   = 1'b1;
+    gnd_write = 1'b0;
+  endtask
+
   // ==========================================================================
   // Reset
   // ==========================================================================
@@ -483,6 +495,8 @@ module tb_feeder;
     int          released;
     int          writes_before;
     int          credits_before;
+    int          errors_before;
+    int          overflows_before;
 
     $readmemh("vectors/feeder_beats.hex", beats);
     $readmemh("vectors/feeder_ground.hex", ground);
@@ -627,6 +641,62 @@ module tb_feeder;
     end
     send_column(12, 0, 0, 127, 0);
     wait_checked(1);
+
+    // ---- beats beyond the credits into a full buffer ------------------------
+    columns_checked = 0;
+    apply_reset(6);
+    check_credits_after_reset(cycle);
+    frame_check      = 1'b1;
+    errors_before    = frame_errors;
+    overflows_before = overflows;
+    hold = 1'b1;
+    send_column(1, 0, 0, 127, 0);
+    send_column(2, 1, -1, 127, 0);
+    sender_done = 1'b0;
+    fork
+      begin
+        send_column(3, 2, -1, 127, 0);
+        sender_done = 1'b1;
+      end
+    join_none
+
+    // drops at beat 9
+    wait (slot_full == 2'b11);
+    repeat (100) @(negedge clk);
+    if (credits_gained != credits_used) begin
+      fail("sender holds credits although the buffer should be full");
+    end
+    present({$urandom, $urandom, $urandom, $urandom}, 1'b0, 1'b0, 1'b0, 1'b0);
+    repeat (4) @(negedge clk);
+    present({$urandom, $urandom, $urandom, $urandom}, 1'b1, 1'b0, 1'b0, 1'b0);
+    repeat (10) @(negedge clk);
+    if (overflows != overflows_before + 2) begin
+      fail($sformatf("%0d overflow pulses for two dropped beats", overflows - overflows_before));
+    end
+    hold = 1'b0;
+    wait (sender_done);
+
+    // drop at a column boundary
+    fork
+      block_issue_after(8'd237);
+    join_none
+    send_column(4, 3, -1, 127, 0);
+    repeat (20) @(negedge clk);
+    if ((credits_gained != credits_used) || !gnd_req || in_frame) begin
+      fail("feeder not stopped outside a frame with the buffer full after beat 127");
+    end
+    present({$urandom, $urandom, $urandom, $urandom}, 1'b1, 1'b0, 1'b0, 1'b0);
+    repeat (10) @(negedge clk);
+    if (overflows != overflows_before + 3) begin
+      fail($sformatf("%0d overflow pulses for three dropped beats", overflows - overflows_before));
+    end
+    gnd_req = 1'b0;
+    send_column(5, 4, -1, 127, 0);
+    wait_checked(5);
+    if (frame_errors != errors_before) begin
+      fail($sformatf("%0d framing errors from dropped beats", frame_errors - errors_before));
+    end
+    frame_check = 1'b0;
 
     repeat (20) @(negedge clk);
     if (errors != 0) begin
