@@ -20,10 +20,10 @@ them again from the tile abstract that it reads, so they follow the tile.
 
 The derivation is as follows.
 
-1. The top's M8 and M9 mesh repeats every 12.96 um (48 rows), twice the
-   pitch of the tile's M6 supply straps. Each tile stands on a multiple of
-   the mesh pitch, so that one M8 grid lies over the same strap of every
-   copy (section 6).
+1. The top's power grid repeats every 12.96 um (48 rows), twice the pitch
+   of the tile's M6 supply straps. Each tile stands on a multiple of that
+   period, so that the grid lies over the same straps of every copy
+   (section 6).
 2. The tile pitch in a column is the smallest multiple of 12.96 um that is
    at least the tile height: 6 x 12.96 = 77.76 um. The channel between two
    tiles is then 77.76 - 71.82 = 5.94 um, within the limit of 12 um.
@@ -171,11 +171,12 @@ track in three along 63.6 um of the pin edge.
 =============
 
 The grid runs from the M1 and M2 rails up to a mesh on M8 and M9, which
-the bumps feed. The mesh pitch above M6 is 12.96 um, and each pitch holds
-one VDD and one VSS strap half a pitch apart. M5 and M6 are twice as dense,
-in the tile and in the spine alike, since the drop inside a tile lies
-mostly on the rails between M5 straps and on the M5 and M6 straps between
-feed points (run T3).
+the bumps feed. M5 and M6 have the same straps in the tile and in the
+spine. M6, M8 and M9 hold one VDD and one VSS strap every 6.48 um. The M7
+straps stand in VDD-VSS pairs 0.5 um apart, one pair every 12.96 um,
+centred modulo that pitch midway between the centres of the two tile
+columns. This brings both rails onto the tiles' M6 straps near the tile
+centres, where the drop analysis feeds each tile's current.
 
 The table below gives each layer of the grid.
 
@@ -186,19 +187,21 @@ M1     horizontal  0.018       0.54        rails on the rows
 M2     horizontal  0.018       0.54        over the M1 rails
 M5     vertical    0.120       2.70        tiles and spine, and over the SRAMs to their M4 pins
 M6     horizontal  0.288       6.48        tiles and spine, the tiles' straps are their supply pins
-M7     vertical    0.544       12.96       whole die, over the tiles to their M6 straps
-M8     horizontal  1.600       12.96       whole die, VDD over every second VDD strap of the tiles
-M9     vertical    1.600       12.96       whole die, supply pins of the top
+M7     vertical    0.544       12.96       whole die, VDD-VSS pairs 0.5 um apart, over the
+                                           tiles to their M6 straps
+M8     horizontal  1.600       6.48        whole die, VDD over every VDD strap of the tiles
+M9     vertical    1.600       6.48        whole die, supply pins of the top
 =====  ==========  ==========  ==========  ============================================
 
 The M8 VDD straps lie over the tiles' M6 VDD straps and drop onto them
-through via stacks in M7. The M8 VSS straps lie half a pitch away and
-reach the tiles' M6 VSS straps along the M7 straps. The vias above M6 use
-cut pitches of 0.078 um (V6 and V7) and 0.114 um (V8), to keep to the
-deck's cut spacing.
+through via stacks in M7. The M8 VSS straps lie half a pitch (3.24 um)
+away and reach the tiles' M6 VSS straps along the M7 straps. The vias
+above M6 use cut pitches of 0.078 um (V6 and V7) and 0.114 um (V8), to keep
+to the deck's cut spacing.
 
 The static drop budget is 2% of the supply, of which the top takes 1.5%
-and each tile 0.5%, since the two add. The top is fed from bumps of 16 um
-on a grid of 38.88 by 50.4 um, VDD and VSS in a checkerboard, each feeding
-the M9 straps of its net under it. ``flow/stx_top/power_sources.py``
-prints these feed points for the sign-off configuration.
+and each tile 0.5%, since the two add. The top is fed from the package's
+bump map, which the drop analysis assumes. Its bumps of 16 um stand on a
+grid of 38.88 by 50.4 um, VDD and VSS in a checkerboard, each feeding the
+M9 straps of its net under it. ``flow/stx_top/power_sources.py`` prints
+these feed points for the sign-off configuration.

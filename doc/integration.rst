@@ -275,10 +275,9 @@ those paths from the netlists.
 3. Clocks
 =========
 
-The two clocks are asynchronous to each other and must come from unrelated
-sources or be declared asynchronous at the chip level. The block's
-crossings are synchronized inside it. The clocks are given in the table
-below.
+The two clocks are asynchronous to each other. Either may run slower than
+its rated frequency, in any ratio to the other. The clocks are given in the
+table below.
 
 =============  ==================  =================  ===================
 Clock          Functional period   Scan shift period  Setup uncertainty
@@ -296,21 +295,39 @@ S8) reported a clock skew of 108.9 ps and a latency of 460.6 ps. The
 Liberty views give each clock port its minimum and maximum insertion delay
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
+The block's crossings are synchronized inside it, and its constraints bound
+each of them by ``set_max_delay`` to 833 ps with no hold check
+(``constraints/stx_top.common.tcl``). The bounded crossings are the two
+reset flags, the queue's Gray pointers, the bridge's request and
+acknowledge toggles, and the fields that the bridge holds with them
+(``br_addr``, ``br_write``, ``br_size``, ``br_wdata``, ``br_rdata`` and
+``br_err``). The chip must keep these bounds. If it declares the two clocks
+unrelated, it must do so with false paths that leave out these crossings,
+never with ``set_clock_groups``, which would take them out of timing.
+
 4. Resets
 =========
 
 ``comp_rst_n`` and ``fab_rst_n`` are asynchronous, active low and
 independent. They may be asserted at any time and in any order. Each is
-taken into a two-flop synchronizer and then two plain flops, so that a
-reset acts from the second clock edge after the pin falls and is released
-on the fourth edge after it rises.
+taken into a two-flop synchronizer and then two plain flops. The
+synchronized reset rises at the second edge after the pin falls, so
+registers take their reset values at the third edge. A beat or an AHB
+transfer presented at the first or second edge has no effect, and a stixel
+word presented before the third edge may still be accepted there. The
+synchronized reset falls at the fourth edge after the pin rises, so the
+fifth edge is the first at which the domain acts on its inputs. The one
+exception is an AHB address phase taken at the fourth fabric edge after
+``fab_rst_n`` rises, which is held with ``ahb_hreadyout`` low and completed
+after the release. Each domain's reset reaches the other domain as a flag,
+through a plain two-flop synchronizer that the receiving domain's reset
+does not clear.
 
-Each reset must be held low for at least 24 fabric cycles (40 ns, 48
-compute cycles). This covers the reset pipeline, the other domain's flag
-synchronizer and one return trip through the register bridge. An AHB
-access taken in the first fabric cycle after ``comp_rst_n`` rises ends with
-ERROR, since the compute reset flag clears in the fabric domain at most 4
-compute cycles plus 3 fabric cycles after the pin rises.
+Each reset must be held low for the longer of 24 fabric cycles and 48
+compute cycles, which is 40 ns at the rated frequencies. This covers the
+reset pipeline, the other domain's flag synchronizer and one return trip
+through the register bridge. An AHB access taken at the first fabric edge
+after ``comp_rst_n`` rises ends with ERROR and has no effect.
 
 The reset pins are timed by a bound of 833 ps from the pin to every
 register it reaches, with no hold or removal check. In scan mode
@@ -330,8 +347,9 @@ buffer.
 The sender must clear its credit count while ``comp_rst_n`` is low and send
 only on credits returned after the reset. The block ignores ``col_valid``
 during the compute reset, and after it discards beats, returning their
-credits, until a beat with ``col_sof``. A beat that arrives while the
-buffer is full is dropped and sets STATUS.OVERFLOW.
+credits, until a beat with ``col_sof``. A beat that arrives while the beats
+taken and not yet consumed fill the buffer is dropped at the port, and it
+changes nothing but STATUS.OVERFLOW.
 
 6. Port budgets
 ===============
@@ -402,8 +420,9 @@ The clock gates are ICGx1 cells whose SE input is ``scan_en``.
 8. Power
 ========
 
-The block is fed on its M9 straps from bumps of 16 um on a grid of 38.88
-by 43.2 um, VDD and VSS in a checkerboard (``flow/stx_top/power_sources.py``).
+The block is fed on its M9 straps from the package's bump map, which the
+drop analysis assumes. Its bumps of 16 um stand on a grid of 38.88 by
+50.4 um, VDD and VSS in a checkerboard (``flow/stx_top/power_sources.py``).
 Each bump's pad joins every M9 strap of its net that lies wholly under it,
 along the whole 16 um that it covers. The M8 and M9 straps are 1.6 um wide,
 and each net repeats every 6.48 um on both layers.
@@ -426,8 +445,9 @@ worst point need not lie under the top's. The top's VSS drop is 0.008
 points over its share, so ``make ir-sum`` fails although the sum is within
 2%.
 
-The top's drop was computed with each SRAM macro drawing 1.5 mW. The power
-of the top at sign-off was 192.0 mW (run S13).
+The top's drop was computed with each SRAM macro drawing 1.5 mW, and in
+run S13 with bump rows 43.2 um apart, closer than in the package's map.
+The power of the top at sign-off was 192.0 mW (run S13).
 
 9. Estimates
 ============

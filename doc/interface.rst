@@ -62,15 +62,17 @@ then one for each beat that it has taken out of its buffer.
 on credits returned after the reset, and the block ignores ``col_valid``
 while the compute domain is in reset.
 
-A beat that arrives while the buffer is full is dropped and sets
-STATUS.OVERFLOW.
+A beat that arrives while the beats taken and not yet consumed fill the
+8-beat buffer is dropped at the port. It sets STATUS.OVERFLOW and changes
+nothing else. It is not counted as a beat of the column, does not start or
+end a frame and captures no settings.
 
 2.2 Framing
 -----------
 
-A column is exactly 128 beats, counted by the block. ``col_sof`` on beat 0
-resets the column index to 0 and starts a frame. ``col_eoc`` must be high on
-beat 127 and low elsewhere.
+A column is exactly 128 beats taken at the port, counted by the block.
+``col_sof`` on beat 0 resets the column index to 0 and starts a frame.
+``col_eoc`` must be high on beat 127 and low elsewhere.
 
 The count alone decides the rows. A ``col_sof`` on a beat other than beat 0
 of a column, a ``col_eoc`` on a beat other than 127 and a missing
@@ -88,7 +90,7 @@ new frame at column index 0. Columns that follow column FRAME_COLS - 1
 without a new ``col_sof`` are computed, and their column index keeps
 counting, but no frame is in the feeder while they are, so the ground table
 is not protected from writes. The sender must start every frame with
-``col_sof``.
+``col_sof``. FRAME_COLS may be written only while STATUS.IN_FRAME is 0.
 
 3. Stixel stream
 ================
@@ -96,7 +98,9 @@ is not protected from writes. The sender must start every frame with
 ``stx_valid`` and ``stx_data`` follow the valid/ready rule. Once
 ``stx_valid`` is high it stays high, with ``stx_data`` unchanged, until the
 word is accepted, unless the fabric domain is reset. A compute reset alone
-flushes the queue but keeps the presented word until it is accepted.
+flushes the queue but keeps the presented word until it is accepted. Words
+of the queue may still be presented until the flush reaches the fabric side,
+at most 2 compute cycles plus 3 fabric cycles after ``comp_rst_n`` falls.
 ``stx_valid`` is low while the fabric domain is in reset.
 
 A fabric reset discards the words in the queue, the presented word and the
@@ -122,21 +126,26 @@ An access ends with ERROR, and has no effect, when
 
 - it is not a word transfer to a word-aligned address,
 - its address is not in the register map,
-- the compute domain is in reset when it is taken or before it completes,
+- it meets the compute reset flag at its address phase or while it is held
+  before its request is sent,
 - it is a ground-table access while a frame is in the feeder.
 
-An access whose ERROR was caused by a compute reset may still have reached a
-ground-table word, which then holds either its old or its new value. Settings
-and counters are cleared by that reset anyway.
+The compute reset flag is the compute domain's synchronized reset, taken
+into the fabric domain by a two-flop synchronizer that the fabric reset
+does not clear. An access that meets the flag after its request has been
+sent also ends with a two-cycle ERROR. It may still have reached a
+ground-table word, which then holds either its old or its new value.
+Settings and counters are cleared by that reset anyway.
 
-An access taken before the compute reset flag has cleared in the fabric
-domain ends with ERROR. The flag clears at most 4 compute cycles plus 3
-fabric cycles after ``comp_rst_n`` rises, so an access in the first fabric
-cycle after the pin rises ends with ERROR and has no effect.
+The flag clears at most 4 compute cycles plus 3 fabric cycles after
+``comp_rst_n`` rises. An access taken at the first fabric edge after the pin
+rises ends with ERROR and has no effect.
 
-An address phase taken while the fabric reset is being released (the pin has
-risen and the synchronized reset has not yet ended) is held with
-``ahb_hreadyout`` low and is completed after the release.
+An address phase taken at the fourth fabric edge after ``fab_rst_n`` rises,
+the last edge of the synchronized reset, is held with ``ahb_hreadyout`` low
+and is completed after the release. One presented at the first, second or
+third edge after the pin rises sees ``ahb_hreadyout`` high and ``ahb_hresp``
+low, and has no effect.
 
 4.2 Register map
 ----------------
@@ -149,10 +158,12 @@ Offset   Name             Access  Reset       Content
 =======  ===============  ======  ==========  ================================================
 0x000    ID               RO      0x53545801  block identifier
 0x004    STATUS           RW1C    0           [0] FRAME_ERR, [1] OVERFLOW (write 1 to clear),
-                                              [2] IN_FRAME (read-only)
+                                              [2] IN_FRAME (read-only). An error in the
+                                              compute cycle of a write that clears its bit
+                                              leaves the bit set.
 0x008    HMAX             RW      256         [8:0] maximum segment height
 0x00C    CLASS_KIND       RW      0x954       [2c+1:2c] kind of class c
-0x010    FRAME_COLS       RW      960         [9:0] columns in a frame
+0x010    FRAME_COLS       RW      960         [9:0] columns in a frame, 0 for 1,024
 0x014    COLUMNS          RO      0           columns finished by the hub
 0x018    STIXELS          RO      0           stixel words written into the queue
 0x01C    CYCLES           RO      0           [15:0] compute cycles from the last column's
@@ -173,8 +184,12 @@ Case                                             Outcome
 ===============================================  =================================================
 settings write while a column is computed        takes effect at the next column boundary
                                                  (section 5 of the specification)
-ground-table write or read while a frame is in   ERROR, no effect
-the feeder
+ground-table write or read while a frame is in   ERROR, no effect. The access is judged in the
+the feeder                                       compute cycle in which it reaches the feeder,
+                                                 so one whose crossing meets the start or the
+                                                 end of a frame may end either way, and one
+                                                 that ends with OKAY took effect outside the
+                                                 frame.
 ground-table access of less than a word          ERROR, no effect
 any access while the compute domain is in reset  ERROR, no effect
 compute reset during an access                   ERROR; a ground-table word may hold the old or
@@ -185,16 +200,25 @@ hub record write and backtracker read            never on the same table: the ta
                                                  by column
 queue full                                       the writer waits
 queue empty                                      ``stx_valid`` low
-beat into a full buffer                          dropped, STATUS.OVERFLOW set
+beat while 8 beats are taken and not yet         dropped at the port, only STATUS.OVERFLOW
+consumed                                         set
 ===============================================  =================================================
 
 5. Resets at the ports
 ======================
 
 Both resets may be asserted at any time and in any order, and each must be
-held low for at least 24 fabric cycles (40 ns). Ports stop taking transfers,
-and outputs show the reset, from the second edge of their clock after the
-pin falls.
+held low for the longer of 24 fabric cycles and 48 compute cycles (40 ns
+at the rated frequencies). The synchronized reset rises at the second edge
+of the domain's clock after the pin falls, so registers take their reset
+values, and outputs show the reset, at the third edge. A beat or an AHB
+transfer presented at the first or second edge has no effect, and a stixel
+word presented before the third edge may still be accepted there. The
+synchronized reset falls at the fourth edge after the pin rises, so the
+fifth edge is the first at which the domain acts on its inputs, except for
+the AHB address phase of section 4.1.
+
+The ports behave around a reset as given in the table below.
 
 =============  =====================================================================
 Port           Around a reset
@@ -202,5 +226,6 @@ Port           Around a reset
 col_credit     low in compute reset; 8 credits in 8 cycles after release
 col_valid      ignored in compute reset; beats discarded until col_sof after it
 stx_valid      low in fabric reset; kept through a compute reset until accepted
-ahb_hreadyout  high in fabric reset; ERROR for every access during compute reset
+ahb_hreadyout  high and ahb_hresp low in fabric reset, where a transfer has no
+               effect; ERROR for every access that meets the compute reset flag
 =============  =====================================================================

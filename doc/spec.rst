@@ -335,6 +335,8 @@ earliest.
 6.1 Clocks
 ----------
 
+The clocks are given in the table below.
+
 =============  =========  =============================================
 Clock          Period     Use
 =============  =========  =============================================
@@ -343,35 +345,52 @@ Clock          Period     Use
 ``fab_clk``    1,666 ps   AHB-Lite slave, queue read side, stixel port
 =============  =========  =============================================
 
+Either clock may run slower than its rated frequency, in any ratio to the
+other.
+
 6.2 Resets
 ----------
 
 ``comp_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each is
 asserted asynchronously into a two-flop synchronizer and then passes two
 plain flops, so that every other flop sees a reset that is synchronous in
-both directions. A reset therefore acts from the second clock edge after
-the pin falls, and is released on the fourth edge after the pin rises.
+both directions. Each domain's synchronized reset also reaches the other
+domain as a flag, through a plain two-flop synchronizer that the receiving
+domain's reset does not clear.
 
-Each reset must be held low for at least 24 cycles of the fabric clock
-(40 ns), which is also 48 cycles of the compute clock. This covers the
-reset pipeline, the other domain's two-flop flag synchronizer and one return
-trip through the register bridge.
+The synchronized reset rises at the second edge after the pin falls, so
+registers take their reset values at the third edge. A beat or an AHB
+transfer presented at the first or second edge has no effect, and a stixel
+word presented before the third edge may still be accepted there. The
+synchronized reset falls at the fourth edge after the pin rises, so the
+fifth edge is the first at which the domain acts on its inputs. The one
+exception is an AHB address phase taken at the fourth fabric edge, which is
+held and completed after the release (section 4.1 of the interface
+document).
+
+Each reset must be held low for the longer of 24 fabric cycles and 48
+compute cycles, which is 40 ns at the rated frequencies. This covers the
+reset pipeline, the other domain's flag synchronizer and one return trip
+through the register bridge.
 
 A compute reset alone clears every compute-side register, including the
 settings, counters and columns in progress. The ground table keeps its
-contents. The queue is flushed, except that a word already presented with
-``stx_valid`` stays until it is accepted. An AHB access in flight ends with
-ERROR. While the compute domain is in reset, every AHB access ends with
-ERROR and has no effect. After release the feeder returns 8 credits in 8
-consecutive cycles and discards beats, returning their credits, until a beat
-with ``col_sof``.
+contents. The queue is flushed. Words of the queue may still be presented
+until the flush reaches the fabric side, at most 2 compute cycles plus 3
+fabric cycles after the pin falls, and a word already presented with
+``stx_valid`` stays until it is accepted. An AHB access that meets the
+compute reset flag ends with a two-cycle ERROR, and has no effect if it met
+the flag at its address phase or while it was held before its request was
+sent. After release the feeder returns 8 credits in 8 consecutive cycles
+and discards beats, returning their credits, until a beat with
+``col_sof``.
 
 A fabric reset alone clears the AHB slave and the queue's read side. The
 compute side sees its flag, flushes the queue's write side and holds the
 queue full until release, so the writer waits and no stixel is lost beyond
 those in the queue. Computation continues.
 
-Section 3 of the interface document gives what each port does around reset.
+Section 5 of the interface document gives what each port does around reset.
 
 7. Internal interfaces
 ======================
@@ -467,8 +486,8 @@ with ``br_rdata`` and ``br_err`` held. The fabric side synchronizes
 
 Each side resets its toggles and its record of the other side's last toggle
 to 0 on its own reset and while the other domain's reset flag is high. The
-fabric side answers ERROR to an access in flight when the compute reset flag
-rises, and to every access while it is high.
+fabric side answers ERROR to every access that meets the compute reset flag
+between its address phase and its response.
 
 8. Test, floorplan and power
 ============================
@@ -498,7 +517,11 @@ edge.
 8.3 Power
 ---------
 
-The tile carries M6 straps every 6.48 um, and the top's M7, M8 and M9
-straps repeat every 12.96 um, twice that pitch. The static drop budget of 2% per rail is split
-into 0.5% for the tile and 1.5% for the top, since the two add. Each SRAM
-macro is taken to draw 1.5 mW.
+The tile carries M6 straps every 6.48 um. The top's M8 and M9 straps are
+1.6 um wide and repeat every 6.48 um. Its M7 straps are 0.544 um wide and
+stand in VDD-VSS pairs 0.5 um apart, one pair every 12.96 um, centred
+modulo that pitch midway between the centres of the two tile columns.
+
+The static drop budget of 2% per rail is split into 0.5% for the tile and
+1.5% for the top, since the two add. Each SRAM macro is taken to draw
+1.5 mW.

@@ -6,7 +6,7 @@
 
     openroad -python -exit flow/stx_top/power_sources.py build/stx_top/3_pdn.odb
 
-Bumps of 16 um stand on a grid of 38.88 by 43.2 um, VDD and VSS in a
+Bumps of 16 um stand on a grid of 38.88 by 50.4 um, VDD and VSS in a
 checkerboard. Each bump's pad joins every M9 strap of its net that lies
 wholly under it, along the whole 16 um that it covers: one feed point
 each strap width (1.6 um) along the strap, so that the points' squares
@@ -20,7 +20,7 @@ import odb
 
 BUMP = 16.0
 PITCH_X = 38.88
-PITCH_Y = 43.2
+PITCH_Y = 50.4
 
 
 def straps(block, net_name):
