@@ -137,8 +137,9 @@ budget or a rule is missed.
 ================================
 
 The closure runs found the faults below, each shown by a failing check.
-CL-1 and CL-7 changed the RTL after freeze, the others the constraints and
-the flow. CL-8 to CL-10 were judged before detailed routing only.
+CL-1, CL-7 and CL-11 to CL-13 changed the RTL after freeze, the others
+the constraints, the flow and the sign-off set-up. CL-8 to CL-10 were
+judged before detailed routing only.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +246,46 @@ the flow. CL-8 to CL-10 were judged before detailed routing only.
      - M7 straps in VDD-VSS pairs centred on the tile columns (worst tile
        node 7.7 to 4.2 mV on the grid alone, run W1).
      - sign-off ``ir`` of the next top run
+   * - CL-11
+     - The AHB slave took and held an address phase presented inside a
+       fabric reset for up to four cycles, and its state had no reset, so
+       ``ahb_hreadyout`` was low from the fourth to the eighth edge of a
+       reset (a write to TRANS0 at the third edge).
+     - major
+     - In reset the slave is forced idle with ``ahb_hreadyout`` high. Only
+       the fourth edge after the pin rises, which the reset pipeline
+       already shows as released, takes an address phase.
+     - ``tests/cdc`` (reset entry at the second to fourth edge, power-up)
+       and bench runs ``reset_fab`` and ``bridge``
+   * - CL-12
+     - The compute reset flag's synchronizer was cleared by the fabric
+       reset, and the slave decided a held access from the flag only after
+       the release. A write to START_PRIOR0 taken while the compute domain
+       was in reset ended OKAY and took effect (48 of 48 writes in a sweep
+       of the compute release 0 to 2 fabric cycles after the fabric one).
+     - major
+     - Both reset-flag synchronizers are no longer cleared by the
+       receiving domain's reset. An access taken in the release window
+       while the flag is high is refused.
+     - ``tests/cdc`` (release sweep of 48 writes) and bench run ``bridge``
+   * - CL-13
+     - The feeder numbered a beat at its port before the buffer dropped
+       it two stages later. An extra beat into a full buffer at beat 9
+       shifted every later beat by one, so no beat 9 reached the buffer
+       and wrong stixels came out from there on.
+     - major
+     - The drop is decided at the port from the count of beats taken and
+       not yet popped, so a dropped beat changes only STATUS.OVERFLOW.
+     - ``tests/units`` feeder bench (drops in mid-column, with
+       ``col_sof`` and at a column boundary) and bench run
+       ``backpressure``
+   * - CL-14
+     - No CI step looked at supply connections, and the top's drop was
+       judged with bump rows 43.2 um apart where the floorplan gives
+       50.4 um.
+     - moderate
+     - The placement stages fail on any supply terminal that is not on a
+       supply net of its type. The drop is judged on the floorplan's bump
+       map.
+     - ``tests/supply`` and CI's ``tile-place``; sign-off ``ir`` of the
+       next top run
