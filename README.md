@@ -114,7 +114,13 @@ review item CL-1). The top then synthesized to 57,403 cells. A second
 change, for run C2's setup miss into hub half 1's end word, gives the hub's
 word load one register for each tile group and registers the end select
 from the row's next value, with the same cycle behaviour (design review
-item CL-7).
+item CL-7). Three faults at the ports, each shown by a failing test,
+changed the RTL again (CL-11 to CL-13): the AHB slave is idle with
+`ahb_hreadyout` high through a fabric reset and takes an address phase
+only at the fourth edge after `fab_rst_n` rises, the reset-flag
+synchronizers are not cleared by the receiving domain's reset, so an
+access that met the compute reset is refused, and the feeder drops a beat
+beyond its credits at the port, before it is counted.
 
 ## Layout of the repository
 
@@ -146,13 +152,15 @@ make ci
 ```
 
 This is what continuous integration runs (`.ci/run`), in four lanes side
-by side. A clean clone of 71a8ca4 with an empty home passed its 12
-steps in 614 s beside a top placement; at f5514e2, while two flow runs
-held most of the machine's cores, it took 2,844 s. It runs the model's unit
-tests, the unit benches (the stage-hash test among them), the turnaround
+by side. A clean clone of 74d8ab4 with an empty home passed its 12
+steps in 675 s beside the top's and the tile's route stages; at f5514e2,
+while two flow runs held most of the machine's cores, it took 2,844 s. It
+runs the model's unit tests, the unit benches (the stage-hash and supply
+check tests among them), the turnaround
 test, the four-state reset simulation on the RTL, `signoff run --only
 lock,design,bench,mutants,coverage` on the top, the tile flow through
-placement with its floorplan check and threshold share, `signoff run
+placement (which fails on an unconnected supply terminal) with its
+floorplan check and threshold share, `signoff run
 --early` on both levels, and the pin-order check. The top's lane takes
 stand-ins of the tile's views, so that it need not wait for the tile's
 lane. It prints `N passed, N failed` and fails when a step fails.
@@ -206,7 +214,7 @@ make release
 | `make tile-final-views` | tile from RTL to GDS (synthesis, floorplan, grid, scan, placement, clock tree, route, ECO, fill, stream), its LEF, and a late and an early Liberty view a corner |
 | `make tile-views` | the tile's LEF and Liberty views from its clock-tree database, which the top's stages through routing read |
 | `make top-final` | top from RTL to GDS (synthesis, floorplan, grid, scan, placement with a buffer at each SRAM read pin, clock tree with a buffer at each tile's clock pin, route with a second slew repair after the incremental global route, the threshold swaps `top-vt` on the tile's final views, fill, the final database read again with the final tile abstract, and stream) |
-| `make top-eco` | outside the chain: repeaters on the top's routed nets within 10% of the slew limit, and an incremental detailed route (stalled in run E1) |
+| `make top-eco` | outside the chain and CI: repeaters on the top's routed nets within 10% of the slew limit, and an incremental detailed route; run at 9cba187 on run V1's database (run E1, stalled in detailed routing) |
 | `make top-wires` | placement and global-route parasitics of the top's clock-tree database, and their R and C per micron by net length (`scripts/wire_rc.py`) |
 | `make top-congestion` | the top's global route on the clock-tree database, the router's table and a congestion map |
 | `make signoff-tile`, `make signoff-top` | the full sign-off run of one level |
@@ -231,6 +239,7 @@ Each was seen to fail once on a bad input, as the table notes.
 | `make tile-check`, `floorplan-tile-routed` | tile outline 1.5:1 at 58% after scan, pins, layers, keep-outs, chains; utilization of the routed tile | a shrunk core, a placed database given as routed |
 | `make floorplan-top` | top aspect 1.25:1 long edge south, macros placed and oriented, channels at most 12 um, signal layers M2 to M7, south-edge pin order | a widened channel, a turned tile, a tall die, a moved pin, a wire on M8 |
 | `make check-pins` | the south-edge pin order of `flow/pin_order.txt` | two clock pins swapped |
+| `make tile-place`, `top-place` (supply check) | every supply terminal of every instance on a supply net of its own type (`flow/common/supply_check.tcl`, at the end of both placement stages) | a missing ground, one cell left out, swapped rails, a block with no supply terminal (`tests/supply/run.sh`) |
 | `make ir-sum` | top drop plus tile drop a rail at most 2%, the top within 1.5% and the tile within 0.5% | excerpts with a level over its share, an unreadable drop, a check not run or missing (`tests/ir_sum/run.sh`) |
 | `make views-check` | the views link in OpenROAD, the LEF's pin order, each standalone SDC against its sourced original, each late and early Liberty view of both levels against flat netlist timing with the derates, and the port limits of the views | a moved pin, a dropped pin, a dropped arc, a moved port budget, a missing slew limit, late arcs as early ones, arcs 5% short, raised port limits (`make views-test`) |
 
