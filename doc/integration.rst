@@ -428,26 +428,26 @@ along the whole 16 um that it covers. The M8 and M9 straps are 1.6 um wide,
 and each net repeats every 6.48 um on both layers.
 
 The static drop budget of 2% of the supply is split between the levels,
-since the two add. The measured drops are given in the table below.
+since the two add. The drops measured on the present databases are given
+in the table below.
 
-=========  ======  ==========================================  =========
-Level      Share   Measured                                    Run
-=========  ======  ==========================================  =========
-top        1.5%    VDD 1.17% (8.2 mV), VSS 1.51% (10.6 mV at   S13
-                   ``u_tile7``)
-tile       0.5%    VDD 0.41% (2.9 mV), VSS 0.30%               R13
-sum        2%      VDD 1.59%, VSS 1.80%                        S13, R13
-=========  ======  ==========================================  =========
+=========  ======  ===========================================  =========
+Level      Share   Measured                                     Run
+=========  ======  ===========================================  =========
+top        1.5%    VDD 1.146% (8.02 mV), VSS 1.482% (10.4 mV),  S19
+                   both at ``u_sram_queue.u_macro``
+tile       0.5%    VDD 0.41% (2.9 mV), VSS 0.30%                S18
+sum        2%      VDD 1.560%, VSS 1.777%                       S18, S19
+=========  ======  ===========================================  =========
 
 The sum adds the worst figure of each level by rail, so it bounds the
-drop at any point (``make ir-sum`` on the reports of runs S13 and R13). The tile's
-worst point need not lie under the top's. The top's VSS drop is 0.008
-points over its share, so ``make ir-sum`` fails although the sum is within
-2%.
+drop at any point (``make ir-sum`` on the reports of runs S18 and S19).
+The tile's worst point need not lie under the top's.
 
-The top's drop was computed with each SRAM macro drawing 1.5 mW, and in
-run S13 with bump rows 43.2 um apart, closer than in the package's map.
-The power of the top at sign-off was 192.0 mW (run S13).
+The top's drop was computed with each SRAM macro drawing 1.5 mW. The
+power of the top at sign-off was 192.9 mW (run S19). Release 1.0's top
+(run S13) was judged with bump rows 43.2 um apart and missed the VSS share
+(1.51%).
 
 9. Estimates
 ============
