@@ -378,10 +378,11 @@ settings, counters and columns in progress. The ground table keeps its
 contents. The queue is flushed. Words of the queue may still be presented
 until the flush reaches the fabric side, at most 2 compute cycles plus 3
 fabric cycles after the pin falls, and a word already presented with
-``stx_valid`` stays until it is accepted. An AHB access that meets the
-compute reset flag ends with a two-cycle ERROR, and has no effect if it met
-the flag at its address phase or while it was held before its request was
-sent. After release the feeder returns 8 credits in 8 consecutive cycles
+``stx_valid`` stays until it is accepted. While the compute domain is in
+reset, every AHB access ends with ERROR and has no effect. An AHB access
+that meets the compute reset flag ends with a two-cycle ERROR, and has no
+effect if it met the flag at its address phase or while it was held before
+its request was sent. After release the feeder returns 8 credits in 8 consecutive cycles
 and discards beats, returning their credits, until a beat with
 ``col_sof``.
 

@@ -404,6 +404,57 @@ give.
      - --
      - 77,490
 
+   * - T7
+     - stx_tile
+     - from an empty build folder on commit 5266fc5 (tile flow unchanged): route, ECO, final stage and views, as T6
+     - +8.3 (func); -36.6 with scan_en free
+     - 0 (func)
+     - +7.7
+     - not read
+     - 705 router markers after the ECO, not counted by sign-off
+     - 4,977.1
+     - 32,839 placed (33,875 instances in the ECO stage)
+   * - C5
+     - stx_top
+     - from synthesis on commit 5266fc5 (port fixes, supply check), beside T7: route stage, swaps on T7's final views and final stage
+     - +2.1 (extracted after the swaps); -10.6 at global route after the repairs, -49.1 extracted before the swaps
+     - 0
+     - +1.9 (swaps); +3.5 at sign-off
+     - not read
+     - 0
+     - 10,237.3
+     - 70,557
+   * - S18
+     - stx_tile
+     - sign-off of T7's final database (SIGNOFF PASS, 27 checks, recorded)
+     - +8.3
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 4,977.1
+     - 32,839
+   * - S19
+     - stx_top
+     - sign-off of C5's final database (SIGNOFF FAIL only on stale pending rows: every check passed; VSS drop 1.4817% on the package's bump map; recorded)
+     - +2.1
+     - 0
+     - +3.5
+     - --
+     - 0
+     - 10,237.3
+     - 70,557
+   * - S20
+     - stx_top
+     - sign-off of C5's final database again, with the stale pending rows removed (SIGNOFF PASS, 29 checks, recorded)
+     - +2.1
+     - 0
+     - +3.5
+     - --
+     - 0
+     - 10,237.3
+     - 70,557
+
 2. Records
 ==========
 
@@ -425,3 +476,4 @@ The runs that decided something have a record of their own:
 - ``stx_chain.rst``: repair before routing, the top beside the tile, and the wire measurement (runs X1, T6, C1, C2).
 - ``stx_c3.rst``: the hub's per-group controls, the top through its final stage and sign-off (runs S14, C3, S15).
 - ``stx_e1.rst``: the swaps on the final views, the final tile abstract, the slew ECO and the VSS drop's cause (runs V1, E1, S16, S17, G1, W1, C4).
+- ``stx_c5.rst``: both levels rebuilt from an empty build folder on the port fixes, and their sign-off (runs T7, C5, S18, S19, S20).

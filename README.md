@@ -9,42 +9,41 @@ segment height. It is implemented on ASAP7 as one top level, `stx_top`, with
 ten SRAM macros and eight instances of one hardened segment-cost tile,
 `stx_tile`, at a 1.2 GHz compute clock and a 600 MHz fabric clock.
 
-![top level after placement, run C3: tiles west and east, SRAMs in the spine, signal pins on the south edge](runs/images/stx_top_place_c3.png)
+![top level after routing, run C5: tiles west and east, SRAMs in the spine, signal pins on the south edge](runs/images/stx_top_route_c5.png)
 
-The picture is the present top after placement (run C3, whose routed and
-final databases were made from it), with the eight tiles, the SRAM
-macros of the spine and the south pin edge; the routed top of release 1.0
-is `runs/images/stx_top_route.png`.
+The picture is the present top after its final stage (run C5), with the
+eight tiles, the SRAM macros of the spine and the south pin edge; the
+same top after placement is `runs/images/stx_top_place_c5.png` and the
+routed tile `runs/images/stx_tile_route_t7.png`.
 
-**Status: release 1.0 stands, with figures from commit 6a18046. The tile is
-signed off, the top is not, and release 1.1 has not been made.** Since
-release 1.0 the top's flow repairs ahead of detailed routing, runs beside
-the tile on views of the tile's clock tree, and reads the tile's final
-views from its threshold swaps on; the hub drives its word load from a
-register for each tile group (design review CL-7). On that flow the top
-was built to its final GDS (run C3, `runs/stx_c3.rst`), and its swaps and
-final stage were run again on the tile's final views and abstract (run
-V1, `runs/stx_e1.rst`). Its sign-off S16 meets setup and hold at every
-corner and mode (+2.3 ps at SS, +2.7 ps hold at FF), DRC, LVS and the
-tile abstract, and fails on 10 pins over the slew limit at SS, on 38
-router markers where top wires reach into the final tile abstract's
-blocked area, on the VSS drop share (1.5084%) and on `record`, all rows
-of `signoff/pending` with their causes. The tile's sign-off on its final
-database passes (S14). After S16 the route stage gained a second slew
-repair after its incremental global route, judged at global route only
-(run G1), both tile abstracts now block the whole outline, and the grid
-stage pairs its M7 straps over the tile columns (run W1), so a rebuild
-from this commit differs from C3 from synthesis on. A top built on these
-changes (run C4, stopped at the start of detailed routing) ends its
-route stage's repairs at -17.4 ps setup with no slew pin over, but at
--8.0 ps hold at FF on global-route parasitics (C3: +5.9 ps). No chain was run from an empty build folder, so no release was
-made. The RTL is frozen (see RTL freeze).
+**Status: both levels pass the sign-off command on the present databases
+(SIGNOFF PASS, tile S18 and top S20), and three of the project's own
+checks fail (listed below). Release 1.0 stands, with figures from commit
+6a18046, and release 1.1 has not been made.** Both levels were rebuilt from an
+empty build folder on commit 5266fc5 (runs T7 and C5,
+`runs/stx_c5.rst`), with the port fixes of design review CL-11 to CL-13
+and the supply check of CL-14, and the top's final GDS was written 2.5
+hours after the tile's synthesis began. The tile's sign-off S18 passes
+(SIGNOFF PASS, 27 checks). The top meets setup (+2.1 ps at SS) and hold
+(+3.5 ps at FF) in both modes with no pin over the slew limit, its static
+drop is within its share on the package's bump map (VSS 1.482%, VDD
+1.146%), and DRC (on the 242 of 1,209 windows that the check draws), LVS,
+routing and the tile abstract pass: S20 gives SIGNOFF PASS with 29 checks
+(S19, on the same database, failed only on pending rows under which
+nothing failed any more). Three of the project's own checks fail and are
+listed in `signoff/pending`: flat timing misses hold by 0.5 ps on one scan
+input of `u_tile3`, the four-state simulation of the final netlists leaves
+`stx_valid` unknown, and `make views-check` finds the top's Liberty view
+more than the allowed 4 ps pessimistic (never optimistic) on up to 7
+`ahb_hwdata` inputs. So the design is not signed off by the
+specification's measure, which needs those checks too. The RTL is frozen
+(see RTL freeze).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with what was
-measured at release 1.0 and, in the rows marked "present flow", with the
-top of runs C3 and V1 and its sign-off S16. Each figure names the run that gave
+measured at release 1.0 and, in the rows marked "present flow", with
+runs T7 and C5 and their sign-off runs S18 and S19. Each figure names the run that gave
 it and the commit it was made from; runs are listed in `runs/runs.rst`.
 Figures that rest on the SRAMs' typical-only views are estimates. The
 present flow no longer rebuilds release 1.0's top.
@@ -64,24 +63,24 @@ present flow no longer rebuilds release 1.0's top.
 | Top setup at SS, hold at FF | at least 0 | func -12.5 ps at SS (1 of 29,408 endpoints), +102.8 ps at TT, +128.6 ps at FF; shift +13.3 ps at SS; hold +4.2 ps at FF in both modes (sign-off, extracted) | S13, 6a18046 |
 | Top slew | at most 320 ps | no pin over (1 pin at 376 ps in P4) | S13, 6a18046 |
 | Top static IR drop | at most 1.5% (top's share of 2%) | VDD 1.17% (8.2 mV), VSS 1.508% (10.6 mV at `u_tile7`) | S13, 6a18046 |
-| Drop of both levels | at most 2% a rail | VDD 1.59%, VSS 1.80% (`make ir-sum`, fails on the top's share) | S13 and R13, 6a18046 |
-| Top sign-off, present flow | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (DRC 0, LVS, levels, bench, gatesim, coverage, mutants, equiv, power 192.9 mW among them). Failed: `routing`, 38 markers where top wires reach into the final tile abstract's blocked area (row added after the run), and `macros` only on its stale pending row (removed; `macros` then passes, folder `stx_top_macros`). Open: 10 slew pins, the VSS drop share and `record` against release 1.0 | S16 on V1, 9cba187 |
-| Top setup and hold, present flow | at least 0 | func +2.3 ps at SS, +155.7 ps at TT, +216.6 ps at FF; shift +107.6 ps at SS; hold +13.8 ps at SS, +6.5 ps at TT, +2.7 ps at FF in both modes (sign-off, extracted) | S16 on V1, 9cba187 |
-| Top slew, present flow | at most 320 ps | 10 pins over at SS (worst 477.6 ps), 3 at TT, 2 at FF; a routed repeater ECO (E1) stalled in detailed routing | S16 on V1, 9cba187; E1 |
-| Top static IR drop, present flow | at most 1.5% | VSS 1.5084% (10.56 mV at `u_tile7`), VDD 1.2146% (8.5 mV at `u_sram_queue.u_macro`), at 192.9 mW; the VSS figure is at the tile's single feed node, 5.0 to 6.8 um from the nearest VSS M6-to-M7 crossing (`runs/stx_e1.rst`, section 6) | S16 on V1, 9cba187 |
-| Top mutants and coverage | 26 of 30 and 14 of 20; 90% | mutants 26 of 30 and 17 of 20; coverage 99.3% of lines and 97.9% of branches | S13, 6a18046 |
-| Four-state reset, netlists | no control output unknown | pass on the final netlists of both levels | `make xprop` in S13, 6a18046 |
+| Drop of both levels | at most 2% a rail | release 1.0: VDD 1.59%, VSS 1.80% (fails on the top's share); present flow: VDD 1.560%, VSS 1.777%, pass | `make ir-sum`: S13 and R13, 6a18046; S18 and S19, 5266fc5 |
+| Top sign-off, present flow | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC 0 on the 242 of 1,209 windows drawn, LVS, routing and macros against the final tile abstract, levels, bench, gatesim, coverage, mutants, equiv, rtl, crossings, electrical, ir, power 192.9 mW); S19 on the same database failed only on four stale pending rows, removed before S20 | S19 and S20 on C5, 5266fc5 |
+| Top setup and hold, present flow | at least 0 | func +2.1 ps at SS, +133.2 ps at TT, +201.4 ps at FF; shift +70.8 ps at SS; hold +16.6 ps at SS, +9.0 ps at TT, +3.5 ps at FF in both modes (sign-off, extracted) | S19 on C5, 5266fc5 |
+| Top slew, present flow | at most 320 ps | no pin over at any corner (sign-off `electrical`) | S19 on C5, 5266fc5 |
+| Top static IR drop, present flow | at most 1.5% | on the package's bump map (16 um bumps on a 38.88 x 50.4 um grid): VSS 1.4817% (10.4 mV), VDD 1.146% (8.02 mV), both worst at `u_sram_queue.u_macro`, at 192.9 mW | S19 on C5, 5266fc5 (sign-off configuration of b7437ff) |
+| Top mutants and coverage | 26 of 30 and 14 of 20; 90% | mutants 26 of 30 and 17 of 20; coverage 99.6% of lines and 98.4% of branches | S19, 5266fc5 |
+| Four-state reset, netlists | no control output unknown | release 1.0: pass on the final netlists of both levels; present flow: the RTL passes, the final netlists fail (`stx_valid` unknown from 4,256 ns, see Open items) | `make xprop` in S13, 6a18046; on C5 and T7, 5266fc5 |
 | Flat timing, both levels | setup, hold and slew met | inside a tile +11.8 ps setup, +7.7 ps hold; into a tile -76.1 ps setup; top only -12.4 ps setup, -8.9 ps hold at a scan input; 501 pins over their slew limit at SS behind the tiles' inputs | `make flat-timing` in S13, 6a18046 |
-| Flat timing, present flow | setup, hold and slew met | setup and hold met in both modes (inside a tile +11.8 ps, into +100.6 ps, out +365.5 ps, top only +2.3 ps at SS; hold +7.7, +9.3, +27.2 and +2.7 ps at FF); fails on the top's 10 slew pins at SS and 2 at FF | `make flat-timing` on V1 and T6, 9cba187 |
+| Flat timing, present flow | setup, hold and slew met | setup met in both modes (inside a tile +11.9 ps, into +87.4 ps, out +373.5 ps, top only +2.1 ps at SS), no pin over its slew limit; hold misses by 0.5 ps at FF on 2 endpoints, a scan path into `u_tile3` (inside a tile +7.7 ps, out +23.5 ps, top only +5.0 ps) | `make flat-timing` on C5 and T7, 5266fc5 |
 | SLVT share | at most 25% of cells | top 1.29%, tile 0.64%, whole block 0.78% | `make vt-top` in S13, 6a18046 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 files build; link, pin order and SDC read back; Liberty read-back fails on output hold | `make views`, `make views-check` in S13, 6a18046 |
-| Hand-off views, present flow | GDS, LEF, Liberty, netlist, SPEF, SDC | built from V1's final database; `make views-check` passes on both levels: links, 324 pins in order, standalone SDCs equal to the originals, Liberty never optimistic (tile at most 3.20 ps pessimistic, top 0.42 ps) | `make views`, `make views-check` on V1 and T6, 9cba187 |
+| Hand-off views, present flow | GDS, LEF, Liberty, netlist, SPEF, SDC | built from C5's final database; `make views-check` passes the link, the 324 pins in order and both standalone SDCs, and the tile's Liberty (at most 3.20 ps pessimistic), and fails on the top's Liberty: no port optimistic, but up to 7 `ahb_hwdata` inputs 4.0 to 7.6 ps pessimistic against the allowed 4 ps | `make views`, `make views-check` on C5 and T7, 5266fc5 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 7,737 um2 (goal at most 7,740), 1.500:1, 68.1% routed | S11, 1be8819 |
 | Top outline | 1.25:1, long edge south | 383.616 x 307.020 um, 117,778 um2 (goal at most 117,800), 1.249:1, long edge south | `make floorplan-top` |
 | Channels | at most 12 um | 1.92 to 6.00 um between facing macros, 5.94 um between tiles | `make floorplan-top` on P3 |
 | South-edge pin order | as `flow/pin_order.txt` | 324 pins match, on the placed top and on the hand-off LEF | `make check-pins` in CI; `make views-check` in S13, 6a18046 |
 | Cells | tile about 28,000; top 57,608 (planned after freeze) | tile 27,713 and top 57,385 as sign-off counts them after synthesis; top 76,905 placed | S13 and R13, 6a18046; P5 |
-| CI time | about 20 minutes | 614 s in a clean clone with an empty home, beside a top placement; 872 s at f77da6f beside a sign-off run; 2,844 s at f5514e2 beside two flow runs | `.ci/run` at 71a8ca4, f77da6f and f5514e2 |
+| CI time | about 20 minutes | 675 s at 74d8ab4 in a clean clone with an empty home, beside the top's and the tile's route stages; 2,844 s at f5514e2 beside two flow runs | `.ci/run` at 74d8ab4 and f5514e2 |
 
 ## Exit criteria
 
@@ -93,7 +92,7 @@ Each exit criterion of the specification is answered in the table below.
 | Simulation shows the turnaround within 12 cycles | 10 cycles from a tile's registering of an end row's last candidate to that row's finished state being used by the next end row, counting the tile port registers: `make turnaround` runs the hub with the eight tiles and the prefix macros on three columns (9,989 checks, no early use of row state) | `make turnaround` at 6a18046 |
 | A script confirms that the south-edge pins match the neighbour's order | `scripts/check_pins.py` (`make check-pins`) finds the 324 signal pins of the placed top on the south edge in the order of `flow/pin_order.txt`; `make views-check` runs it again on the hand-off LEF | CI; S13, 6a18046 |
 | The top GDS and abstract, the netlists, constraints and measured figures are handed over | `make views` builds them from the final databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, both netlists, the SPEF of each level at each extraction corner, a standalone SDC a mode), and `make views-check` reads them back; the figures are in this README, `runs/` and `doc/integration.rst` | S13, 6a18046 |
-| Sign-off passes at every level with these targets met | **Not met.** The tile passes with the release bars (R13) and again on its present final database (S14). Release 1.0's top fails on setup (-12.5 ps on one path) and on its VSS drop share (1.508% against 1.5%). The present top meets setup and hold and fails on 10 slew pins, on 38 router markers against the final tile abstract and on its VSS drop share (1.5084%) | R13, 6a18046; S14, 9bc1ae4; S16, 9cba187 |
+| Sign-off passes at every level with these targets met | **Met by the sign-off command, not by every own check.** The tile passes (S18, SIGNOFF PASS) and the top passes (S20, SIGNOFF PASS) on the databases of runs T7 and C5. Flat timing (hold -0.5 ps into `u_tile3`), the four-state simulation of the netlists and the top's Liberty read-back fail (see Open items). Release 1.0's top failed on setup and VSS drop | S18 and S20, 5266fc5; R13, 6a18046 |
 
 ## RTL freeze
 
@@ -173,9 +172,8 @@ final databases, builds the hand-off views and adds the drop of both
 levels. The top's stages through routing read views of the tile after its
 clock tree (`make tile-views`), so they run beside the tile's routing and
 ECO. The tile's pins are fixed at its floorplan, and both abstracts
-block its whole outline on M1 to M6 (before this, the bounding box of its
-content, which grew by 0.18 um after the clock tree in run T6; see Open
-items). The threshold swaps, the final stage and sign-off read the
+block its whole outline on M1 to M6, so that they agree (design review
+CL-8). The threshold swaps, the final stage and sign-off read the
 tile's final views, and the final database is read again with the final
 abstract. The tile's sign-off runs beside the top's flow, and the top's
 starts once the tile's has passed, so that each tile copy counts with its
@@ -186,20 +184,21 @@ The checkout's own path is left out of the hash, so a checkout in another
 folder finds the same stages current on one build folder. Each stage adds
 its time to `stage_times.tsv` in its output's folder. The times of the
 chain in an empty build folder, with the top beside the tile on the
-15-core machine (runs T6, C1 and C2), are given in the table below.
+15-core machine (runs T7 and C5), are given in the table below.
 
 | Stage | Time (s) | Stage | Time (s) |
 |---|---|---|---|
-| tile synthesis | 145 | top: tile's clock-tree views | 335 |
-| tile floorplan, grid, scan | 72 | top synthesis | 200 |
-| tile placement | 442 | top floorplan, grid, scan | 356 |
-| tile clock tree | 231 | top placement | 2,055 |
-| tile route | 9,451 | top clock tree | 634 |
-| tile ECO | 8,605 | top route | 9,381 |
+| tile synthesis | 77 | top: tile's clock-tree views | 239 |
+| tile floorplan, grid, scan | 45 | top synthesis | 119 |
+| tile placement | 276 | top floorplan, grid, scan | 226 |
+| tile clock tree | 166 | top placement | 1,022 |
+| tile route | 4,545 | top clock tree | 317 |
+| tile ECO | 3,095 | top route | 3,970 |
+| tile final stage and views | 471 | top swaps and final stage | 255 |
 
-The tile's route took 71 minutes and its ECO 58 alone on release 1.0's
-flow, and 9,451 s and 8,605 s here, beside the top's stages and trial
-runs, so a chain within 5 hours has not been shown.
+The top's swaps wait for the tile's final views. The tile's sign-off
+took about 19 minutes and the top's about an hour, beside the project's
+own checks and the hand-off views.
 
 A release is made in two steps, since the sign-off command records
 figures only in a run without the release bars:
@@ -249,59 +248,50 @@ command's electrical check.
 
 ## Open items
 
-The items below are open. Those that sign-off judges are also rows of
-`signoff/pending`. `runs/stx_release.rst` gives the causes at release 1.0,
-and `runs/stx_chain.rst`, `runs/stx_c3.rst` and `runs/stx_e1.rst` those
-of the present flow.
+The items below are open. Those that sign-off judges or the project's own
+checks fail are also rows of `signoff/pending`. `runs/stx_release.rst`
+gives the causes at release 1.0, and `runs/stx_c5.rst` those of the
+present flow.
 
-- Top slew. The present flow's top (C3 and V1, S16) meets setup and hold
-  at every corner and mode, but 10 pins are over the 320 ps slew limit at
-  SS (worst 477.6 ps on an SRAM read net whose buffer is SLVT already).
-  Each of these nets crosses the SRAM column, routed at 1.7 to 2.2 times
-  its half-perimeter. The route stage entered detailed routing with 16
-  pins over the limit on its global routes after its incremental reroute
-  (run G1). The stage now repairs again after that reroute, which left no
-  pin over at global route in G1 with setup and hold unchanged; a top
-  routed and signed off so has not been made. The routed repeater ECO
-  `make top-eco` (run E1) stalled in detailed routing at about 4,700
-  violations and is not part of the chain.
-- The tile abstracts of runs T6 and C3 block the bounding box of the
-  tile's content, which grew by 0.18 um after the clock tree. The top is
-  routed against the clock-tree abstract, and its final database names
-  the final one, so sign-off's `routing` finds 38 markers at the tiles'
-  corners (S16; DRC on the merged GDS passes). Both abstract writers now
-  block the whole outline, so the abstracts agree; no top has been
-  rebuilt on them.
-- Top VSS drop 1.5084% against the top's 1.5% share (S16; VDD 1.2146%).
-  The drop analysis feeds each tile's current at one node at its centre,
-  a VDD M7 strap of the top passes within 0.4 to 1.4 um of that node and
-  the nearest VSS strap 5.0 to 6.8 um away, which gives each tile's VSS
-  terminal 9.3 to 10.6 mV against 3.4 to 5.5 mV on VDD. The grid stage
-  now puts the M7 straps in VDD-VSS pairs centred on the tile columns,
-  which took the worst tile node from 7.7 to 4.2 mV in a drop analysis of
-  the grid database with the tiles and SRAMs as the only loads (run W1);
-  no top has been built on that grid.
-- A top built on the present flow (C4) was stopped at the start of
-  detailed routing. Its route stage ended its repairs at -8.0 ps hold at
-  FF on global-route parasitics, and its clock-tree stage read the reset
-  release into two tiles 42 ps worse than C3; neither cause was looked
-  into (`runs/stx_e1.rst`, section 8).
-- The SRAMs' clock pins arrive 65 to 116 ps after the register mean (C3),
-  which costs their read paths setup.
-- Flat timing of the present top fails only on the slew pins above; the
-  scan-port hold miss of release 1.0 does not appear there (+2.7 ps),
-  but which clock pin the port budgets should count from in a flat
-  session is not settled. Reading the standalone SDCs of `make views` in
-  the flat session was tried and gave tile-internal figures that the
-  original SDC does not (-109.0 against +11.8 ps), so it was reverted.
+- Four-state simulation of the final netlists (C5 and T7): `stx_valid` is
+  unknown from 4,256 ns. The backtracker reads records with unknown bits,
+  which the hub writes from the first row on because its transition costs
+  (`u_hub.u_trans.pair_cost_q`) are unknown there in the gates. The prefix
+  SRAMs are written and read with no unknown bit, so the unknowns arise
+  in the hub's or the tiles' gates; the source register was not found.
+  The RTL passes, and sign-off's gatesim passes on the same netlists from
+  three random starts and from all ones, which points at the netlist's
+  X-pessimism (as in design review CL-1) rather than a missing reset, but
+  that is not shown.
+- Flat timing misses hold by 0.5 ps at FF on 2 endpoints, the scan path
+  from `u_hub.g_half[0].u_half.wire_data_q[635]` through the RVT inverter
+  `u_tile3_scan_in_0_drive` into `u_tile3/in_prefix[6]/SI`. The swap stage,
+  which reads the tile's early Liberty view, ended at +1.9 ps hold. The
+  fix (a slower launch flop or a hold buffer on that net) needs a routed
+  ECO and new sign-off runs, which were not made.
+- `make views-check` fails on the top's Liberty view: it is never
+  optimistic, but more than the allowed 4 ps pessimistic on up to 7
+  `ahb_hwdata` inputs (7.56 ps at most, from-min at SS); the cause in the
+  view writer was not looked into.
+- Release 1.1 was not made: `make release` was not run on these databases.
+- The SRAMs' clock pins arrive after the register mean, which costs their
+  read paths setup (the worst path after the clock tree in C5 is an SRAM
+  read).
+- The AHB slave's release window is the fourth fabric edge after
+  `fab_rst_n` rises: a transfer at the first to third edge ends OKAY with
+  no effect, and read data there is not valid (interface section 4.1).
+  The pin's rise cannot be known earlier without taking a synchronizer's
+  first stage into logic.
 - The sign-off command's `[[macro]]` entry takes one Liberty file a
   corner and no early view, so the top's sign-off times hold from a tile
   output with the late clock-to-output arc (pending row `tile_early_views`,
   a fault of the command). Flat timing judges those paths.
-- The chain has not been run whole from an empty build folder on the
-  present flow, and release 1.1 was not made. From stage times measured
-  beside other runs it would take about 4.8 hours (`runs/stx_c3.rst`,
-  section 9).
+- The chain from an empty build folder (T7, C5) ran as `make
+  tile-final-views tile-views` and `make top-route` side by side and then
+  `make -k signoff SIGNOFF_FLAGS=--record`, in which the top's sign-off
+  was stopped and run again twice for stale pending rows (S19, S20). The
+  top's synthesis was started again 12 minutes in for three small RTL
+  changes. To the top's final GDS it took 2.5 hours.
 - Top IR drop and power rest on the SRAMs' typical-only views and are
   estimates.
 - The four-state simulation runs on a copy of the RTL rewritten by
