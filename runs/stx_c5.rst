@@ -17,7 +17,7 @@ domain, the feeder's drop at its port, and the supply check in both
 placement stages). The tile's RTL and flow are those of run T6, so T7
 repeats T6's figures. The sign-off configuration is that of b7437ff, whose
 top drop analysis takes the floorplan's bump map (38.88 by 50.4 um)
-again. CI, the function group and the helper benches ran beside the
+again. CI, the function group and the testbench runs ran beside the
 chain.
 
 ======  ==============================================================
