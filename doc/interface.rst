@@ -118,11 +118,13 @@ longer take a column.
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high at a fabric clock edge. Only word transfers (``ahb_hsize`` = 2)
-to word-aligned addresses are supported. Every access waits with
-``ahb_hreadyout`` low while it crosses to the compute domain and back, and
-ends with OKAY or with a two-cycle ERROR response.
+to word-aligned addresses are supported. The slave takes transfers from
+the fourth fabric edge after ``fab_rst_n`` rises; the ERROR rules for the
+compute reset below apply only to the accesses it takes. Every access taken
+waits with ``ahb_hreadyout`` low while it crosses to the compute domain and
+back, and ends with OKAY or with a two-cycle ERROR response.
 
-An access ends with ERROR, and has no effect, when
+An access taken ends with ERROR, and has no effect, when
 
 - it is not a word transfer to a word-aligned address,
 - its address is not in the register map,
@@ -143,9 +145,10 @@ rises ends with ERROR and has no effect.
 
 An address phase taken at the fourth fabric edge after ``fab_rst_n`` rises,
 the last edge of the synchronized reset, is held with ``ahb_hreadyout`` low
-and is completed after the release. One presented at the first, second or
-third edge after the pin rises sees ``ahb_hreadyout`` high and ``ahb_hresp``
-low, and has no effect.
+and is completed after the release. One presented while the fabric domain
+is in reset, or at the first, second or third edge after the pin rises, is
+not taken: it sees ``ahb_hreadyout`` high and ``ahb_hresp`` low, and has no
+effect, also while the compute domain is in reset.
 
 4.2 Register map
 ----------------
@@ -191,7 +194,8 @@ the feeder                                       compute cycle in which it reach
                                                  that ends with OKAY took effect outside the
                                                  frame.
 ground-table access of less than a word          ERROR, no effect
-any access while the compute domain is in reset  ERROR, no effect
+any access while the compute domain is in reset  ERROR, no effect, while the fabric domain is
+                                                 out of reset
 compute reset during an access                   ERROR; a ground-table word may hold the old or
                                                  the new value
 feeder write and issue read on a prefix macro    the feeder write goes first, the issue waits
@@ -227,5 +231,6 @@ col_credit     low in compute reset; 8 credits in 8 cycles after release
 col_valid      ignored in compute reset; beats discarded until col_sof after it
 stx_valid      low in fabric reset; kept through a compute reset until accepted
 ahb_hreadyout  high and ahb_hresp low in fabric reset, where a transfer has no
-               effect; ERROR for every access that meets the compute reset flag
+               effect; while the fabric domain is out of reset, ERROR for every
+               access that meets the compute reset flag
 =============  =====================================================================

@@ -379,10 +379,12 @@ contents. The queue is flushed. Words of the queue may still be presented
 until the flush reaches the fabric side, at most 2 compute cycles plus 3
 fabric cycles after the pin falls, and a word already presented with
 ``stx_valid`` stays until it is accepted. While the compute domain is in
-reset, every AHB access ends with ERROR and has no effect. An AHB access
-that meets the compute reset flag ends with a two-cycle ERROR, and has no
-effect if it met the flag at its address phase or while it was held before
-its request was sent. After release the feeder returns 8 credits in 8 consecutive cycles
+reset, every AHB access that the slave takes ends with ERROR and has no
+effect; the slave takes accesses from the fourth fabric edge after
+``fab_rst_n`` rises (interface document, section 4.1). An access taken that
+meets the compute reset flag ends with a two-cycle ERROR, and has no effect
+if it met the flag at its address phase or while it was held before its
+request was sent. After release the feeder returns 8 credits in 8 consecutive cycles
 and discards beats, returning their credits, until a beat with
 ``col_sof``.
 
@@ -487,8 +489,8 @@ with ``br_rdata`` and ``br_err`` held. The fabric side synchronizes
 
 Each side resets its toggles and its record of the other side's last toggle
 to 0 on its own reset and while the other domain's reset flag is high. The
-fabric side answers ERROR to every access that meets the compute reset flag
-between its address phase and its response.
+fabric side answers ERROR to every access it takes that meets the compute
+reset flag between its address phase and its response.
 
 8. Test, floorplan and power
 ============================

@@ -281,8 +281,6 @@ present flow.
 - The AHB slave's release window is the fourth fabric edge after
   `fab_rst_n` rises: a transfer at the first to third edge ends OKAY with
   no effect, and read data there is not valid (interface section 4.1).
-  The pin's rise cannot be known earlier without taking a synchronizer's
-  first stage into logic.
 - The sign-off command's `[[macro]]` entry takes one Liberty file a
   corner and no early view, so the top's sign-off times hold from a tile
   output with the late clock-to-output arc (pending row `tile_early_views`,
