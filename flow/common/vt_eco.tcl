@@ -5,19 +5,24 @@
 # ASAP7 draws each cell alike in every threshold flavour, so a swap moves
 # no pin and needs no new routing, only a new stream.
 
-proc vt_master {inst flavour} {
+# Flops keep their flavour, except that a hold repair may slow a launching
+# scan flop to RVT.
+proc vt_master {inst flavour {flops 0}} {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem current] || $current eq $flavour} {
         return ""
     }
-    if {[regexp {^(DFF|SDF|ICG|TAPCELL|FILLER|DECAP)} $name]} {
+    if {[regexp {^(DFF|ICG|TAPCELL|FILLER|DECAP)} $name]} {
+        return ""
+    }
+    if {[regexp {^SDF} $name] && !($flops && $flavour eq "R")} {
         return ""
     }
     return [[ord::get_db] findMaster $stem$flavour]
 }
 
-proc vt_swap {inst flavour} {
-    set master [vt_master $inst $flavour]
+proc vt_swap {inst flavour {flops 0}} {
+    set master [vt_master $inst $flavour $flops]
     if {$master eq "" || $master eq "NULL"} {
         return 0
     }
@@ -36,6 +41,32 @@ proc vt_instances_on {path} {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         if {$inst ne "NULL" && $inst ni $insts} {
             lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+# Data-path instances of a hold path, from its endpoint back to the
+# launching flop. Clock buffers are left alone, since a slower leaf moves
+# the capture edge of every flop on it.
+proc vt_data_instances_on {path} {
+    set block [ord::get_db_block]
+    set start [get_full_name [get_property $path startpoint]]
+    set insts {}
+    foreach pin [[$path path] pins] {
+        if {![get_property $pin is_port]} {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                # The database keeps bus-bit brackets of register names escaped.
+                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$inst ne "NULL" && $inst ni $insts} {
+                lappend insts $inst
+            }
+        }
+        if {[get_full_name $pin] eq $start} {
+            break
         }
     }
     return $insts
@@ -89,25 +120,43 @@ proc vt_endpoint {name} {
     return $pin
 }
 
+# Hold into a tile is judged on the tile's early view, which flat timing of
+# both levels found 2.4 ps optimistic (run C5). Such endpoints are mended
+# to a margin of 5 ps, and their launching flop may go to RVT.
+set vt_tile_hold_margin 5.0
+
+proc vt_hold_target {pin} {
+    global vt_tile_hold_margin
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "stx_tile"} {
+        return $vt_tile_hold_margin
+    }
+    return 0
+}
+
 proc vt_fix_hold {fast slow margin} {
+    global vt_tile_hold_margin
     set swapped 0
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -scenes $fast -group_path_count 200 \
-                      -endpoint_path_count 1 -slack_max 0] {
-        lappend endpoints [get_full_name [get_property $path endpoint]]
+                      -endpoint_path_count 1 -slack_max $vt_tile_hold_margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $path slack] < [vt_hold_target $pin]} {
+            lappend endpoints [get_full_name $pin]
+        }
     }
     foreach name $endpoints {
+        set target [vt_hold_target [vt_endpoint $name]]
         set paths [find_timing_paths -path_delay min -scenes $fast -to [vt_endpoint $name] \
-                       -endpoint_path_count 1 -slack_max 0]
+                       -endpoint_path_count 1 -slack_max $target]
         if {[llength $paths] == 0} {
             continue
         }
-        foreach inst [vt_instances_on [lindex $paths 0]] {
-            if {[get_property [vt_endpoint $name] slack_min] >= 0} {
+        foreach inst [vt_data_instances_on [lindex $paths 0]] {
+            if {[get_property [vt_endpoint $name] slack_min] >= $target} {
                 break
             }
             set old [[$inst getMaster] getName]
-            if {![vt_swap $inst R]} {
+            if {![vt_swap $inst R [expr {$target > 0}]]} {
                 continue
             }
             if {[sta::time_sta_ui [sta::worst_slack_scene $slow max]] < $margin} {
