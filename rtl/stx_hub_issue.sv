@@ -97,15 +97,20 @@ module stx_hub_issue
     end
   end
 
+  // kind_q is reset although no column reads it before the first start.
+  // The netlist ANDs it with its own complement in the load of the prior,
+  // which a four-state gate simulation keeps unknown.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_q   <= 1'b0;
       parity_q <= 1'b0;
       table_q  <= 1'b0;
+      kind_q   <= '0;
     end else if (start) begin
       busy_q   <= 1'b1;
       parity_q <= !parity_q;
       table_q  <= parity_q;
+      kind_q   <= kind_next;
     end else if (drain_done) begin
       busy_q   <= 1'b0;
     end
@@ -115,7 +120,6 @@ module stx_hub_issue
     if (start) begin
       index_q  <= parity_q ? slot_col1 : slot_col0;
       height_q <= height_next;
-      kind_q   <= kind_next;
       trans_q  <= trans_next;
     end
   end
