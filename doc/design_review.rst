@@ -137,7 +137,7 @@ budget or a rule is missed.
 ================================
 
 The closure runs found the faults below, each shown by a failing check.
-CL-1, CL-7 and CL-11 to CL-13 changed the RTL after freeze, the others
+CL-1, CL-7, CL-11 to CL-13 and CL-15 changed the RTL after freeze, the others
 the constraints, the flow and the sign-off set-up. CL-8 to CL-10 were
 judged before detailed routing only.
 
@@ -289,3 +289,24 @@ judged before detailed routing only.
        map.
      - ``tests/supply`` and CI's ``tile-place``; sign-off ``ir`` of the
        next top run
+   * - CL-15
+     - The hub's column kind register had no reset. The netlist loads bit
+       18 of each class of the column's prior as that kind AND its
+       inverse, so a four-state simulation of the gates took those bits as
+       unknown from the first column, and ``stx_valid`` went unknown from
+       4.26 us. A simulation with the kind forced known, either value,
+       passed.
+     - moderate
+     - Synchronous reset on ``u_hub.u_issue.kind_q``.
+     - ``make xprop`` on the final netlists of both levels; bench, gatesim,
+       coverage and mutants of the top's sign-off run on the changed RTL
+   * - CL-16
+     - Hold into a tile missed by 0.5 ps at FF in flat timing on two
+       endpoints, where the top's swaps, judged on the tile's early view,
+       had left +1.9 and +2.1 ps. The view is about 2.4 ps optimistic
+       there.
+     - minor
+     - The top's swap stage mends hold into a tile to a 5 ps margin over
+       the early view, on data-path cells only, and may slow the launching
+       scan flop to RVT.
+     - ``make flat-timing`` on the next top run
