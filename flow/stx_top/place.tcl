@@ -73,6 +73,45 @@ estimate_parasitics -placement
 # Every port gets a buffer of its own next to its pin.
 buffer_ports -inputs -outputs
 
+# ---- ports far from their first cell
+# Timing-driven placement buffers long port nets itself, and buffer_ports
+# then leaves them alone. Seven ahb_hwdata and seven scan inputs so
+# reached their first repeater over up to 45 um of wire (run C5), which
+# the top's Liberty view, timing a port from an ideal source, read 4 to
+# 8 ps pessimistically.
+# Such a port gets a buffer at its pin, and its net is held.
+set port_buffers 0
+foreach port [all_inputs] {
+    set term [$block findBTerm [get_full_name $port]]
+    set net  [$term getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set repeater [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$repeater getMaster] getName]]} {
+        continue
+    }
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set origin [$repeater getLocation]
+    if {abs([lindex $origin 0] / double($dbu) - $x) + abs([lindex $origin 1] / double($dbu) - $y) < 10.0} {
+        continue
+    }
+    set name [string map {[ _ ] _} [$term getName]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -load_pins [get_pins [$repeater getName]/[[[lindex $loads 0] getMTerm] getName]] \
+        -location [list $x $y] -buffer_name port_${name}_ -net_name port_${name}_out
+    $net setDoNotTouch 1
+    puts "place: [$term getName] buffered at its pin, [$repeater getName] was its first cell"
+    incr port_buffers
+}
+puts "place: $port_buffers ports buffered at their pins"
+
 # Margins: the wire values above sit within 14% of the global routes'
 # capacitance in every length class, and at most 10% under their
 # resistance from 20 um up. Long nets are buffered here, while cells can
