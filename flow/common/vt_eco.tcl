@@ -120,43 +120,49 @@ proc vt_endpoint {name} {
     return $pin
 }
 
-# Hold into a tile is judged on the tile's early view, which flat timing of
-# both levels found 2.4 ps optimistic (run C5). Such endpoints are mended
-# to a margin of 5 ps, and their launching flop may go to RVT.
-set vt_tile_hold_margin 5.0
+# Hold is mended to a margin of 5 ps where this session's timing and
+# sign-off's can differ. A path into a tile is judged on the tile's early
+# view, which flat timing of both levels found 2.4 ps optimistic (run C5),
+# and a path from an input port counts from a budget that sign-off read
+# at least 2.6 ps tighter than this session (run C7). The launching flop of such a
+# path may go to RVT.
+set vt_hold_margin 5.0
 
-proc vt_hold_target {pin} {
-    global vt_tile_hold_margin
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "stx_tile"} {
-        return $vt_tile_hold_margin
+proc vt_hold_target {path} {
+    global vt_hold_margin
+    set endpoint [get_property $path endpoint]
+    if {[get_property [get_cells -of_objects $endpoint] ref_name] eq "stx_tile"
+        || [get_property [get_property $path startpoint] is_port]} {
+        return $vt_hold_margin
     }
     return 0
 }
 
 proc vt_fix_hold {fast slow margin} {
-    global vt_tile_hold_margin
+    global vt_hold_margin
     set swapped 0
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -scenes $fast -group_path_count 200 \
-                      -endpoint_path_count 1 -slack_max $vt_tile_hold_margin] {
-        set pin [get_property $path endpoint]
-        if {[get_property $path slack] < [vt_hold_target $pin]} {
-            lappend endpoints [get_full_name $pin]
+                      -endpoint_path_count 1 -slack_max $vt_hold_margin] {
+        set target [vt_hold_target $path]
+        if {[get_property $path slack] < $target} {
+            lappend endpoints [get_full_name [get_property $path endpoint]] $target
         }
     }
-    foreach name $endpoints {
-        set target [vt_hold_target [vt_endpoint $name]]
+    foreach {name target} $endpoints {
         set paths [find_timing_paths -path_delay min -scenes $fast -to [vt_endpoint $name] \
                        -endpoint_path_count 1 -slack_max $target]
         if {[llength $paths] == 0} {
             continue
         }
-        foreach inst [vt_data_instances_on [lindex $paths 0]] {
+        set insts [vt_data_instances_on [lindex $paths 0]]
+        foreach inst $insts {
             if {[get_property [vt_endpoint $name] slack_min] >= $target} {
                 break
             }
             set old [[$inst getMaster] getName]
-            if {![vt_swap $inst R [expr {$target > 0}]]} {
+            set launching [expr {$target > 0 && $inst eq [lindex $insts end]}]
+            if {![vt_swap $inst R $launching]} {
                 continue
             }
             if {[sta::time_sta_ui [sta::worst_slack_scene $slow max]] < $margin} {
