@@ -310,3 +310,21 @@ judged before detailed routing only.
        the early view, on data-path cells only, and may slow the launching
        scan flop to RVT.
      - ``make flat-timing`` on the next top run
+   * - CL-17
+     - Sign-off found hold -1.05 ps at FF from ``scan_in[14]``, where the
+       top's swap stage, with both corners loaded, had seen every hold
+       path at +1.6 ps or better.
+     - minor
+     - The swap stage mends hold from an input port to the same 5 ps
+       margin.
+     - sign-off ``slack`` of the next top run
+   * - CL-18
+     - The top's Liberty view was up to 7.56 ps pessimistic on seven
+       ``ahb_hwdata`` inputs, whose first cell lay 45 um from the pin
+       behind 1.3 kOhm of wire: timing-driven placement had buffered
+       those port nets itself, so ``buffer_ports`` left them without a
+       buffer at the pin.
+     - minor
+     - The placement stage puts a buffer at the pin of every input whose
+       only load is a buffer more than 10 um away, and holds the port net.
+     - ``make views-check`` on the next top run

@@ -434,18 +434,18 @@ in the table below.
 =========  ======  ===========================================  =========
 Level      Share   Measured                                     Run
 =========  ======  ===========================================  =========
-top        1.5%    VDD 1.146% (8.02 mV), VSS 1.482% (10.4 mV),  S19
+top        1.5%    VDD 1.156% (8.09 mV), VSS 1.489% (10.4 mV),  S23
                    both at ``u_sram_queue.u_macro``
 tile       0.5%    VDD 0.41% (2.9 mV), VSS 0.30%                S18
-sum        2%      VDD 1.560%, VSS 1.777%                       S18, S19
+sum        2%      VDD 1.570%, VSS 1.785%                       S18, S23
 =========  ======  ===========================================  =========
 
 The sum adds the worst figure of each level by rail, so it bounds the
-drop at any point (``make ir-sum`` on the reports of runs S18 and S19).
+drop at any point (``make ir-sum`` on the reports of runs S18 and S23).
 The tile's worst point need not lie under the top's.
 
 The top's drop was computed with each SRAM macro drawing 1.5 mW. The
-power of the top at sign-off was 192.9 mW (run S19). Release 1.0's top
+power of the top at sign-off was 192.9 mW (run S23). Release 1.0's top
 (run S13) was judged with bump rows 43.2 um apart and missed the VSS share
 (1.51%).
 
