@@ -454,6 +454,86 @@ give.
      - 0
      - 10,237.3
      - 70,557
+   * - C6
+     - stx_top
+     - C5's routed database, threshold swaps again with a 5 ps hold margin into the tiles (two launching flops to RVT) and final stage, commit 5925abf
+     - +2.1 (extracted after the swaps)
+     - 0
+     - +5.0 (swaps); flat +7.1 into a tile
+     - --
+     - not run
+     - 10,237.3
+     - 70,557
+   * - S21
+     - stx_top
+     - sign-off of C6, stopped: the RTL of C7 was changed in the work tree during the run, so its rtl check compared C6 with the new RTL and failed; its timing groups passed
+     - +2.1
+     - 0
+     - +5.0
+     - --
+     - not run
+     - 10,237.3
+     - 70,557
+   * - C7
+     - stx_top
+     - from synthesis with the column kind reset (commit 6240e3d), on T7's views: route stage, swaps and final stage
+     - +5.6 (extracted after the swaps); +2.8 at global route after the repairs, -20.1 extracted before the swaps
+     - 0
+     - +1.6 (swaps); -1.05 at sign-off (scan_in[14])
+     - not read
+     - 0
+     - not read
+     - not read
+   * - S22
+     - stx_top
+     - sign-off of C7, stopped after 25 groups to free memory once C8's route had been killed out of memory: hold -1.05 ps at FF from scan_in[14], every other group that ran passed (DRC, mutants, levels not reached)
+     - see C7
+     - 0
+     - -1.05
+     - --
+     - not run
+     - not read
+     - not read
+   * - C8
+     - stx_top
+     - from synthesis on commit 4890d49 (column kind reset, port buffers at the pins, 5 ps hold margin into the tiles and from the ports), on T7's views: route stage (run again after an out-of-memory kill), swaps and final stage
+     - +7.0 (extracted after the swaps); +5.9 at global route after the repairs, -16.7 extracted before the swaps
+     - 0
+     - +2.4 (swaps); +2.4 at sign-off
+     - not read
+     - 0
+     - 10,204.9
+     - 69,977
+   * - S23
+     - stx_top
+     - sign-off of C8's final database (SIGNOFF FAIL on levels alone, since the tile run S18 predates the RTL change; the other 28 checks passed, DRC on 242 of 1,209 windows, recorded)
+     - +7.0
+     - 0
+     - +2.4
+     - --
+     - 0
+     - 10,204.9
+     - 69,977
+   * - S24
+     - stx_tile
+     - sign-off of T7's final database again, with the present RTL, which the tile's bench reads (SIGNOFF PASS, 27 checks, recorded)
+     - +8.3
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 4,977.1
+     - 32,839
+   * - S25
+     - stx_top
+     - sign-off of C8's final database after S24 (SIGNOFF PASS, 29 checks, recorded)
+     - +7.0
+     - 0
+     - +2.4
+     - --
+     - 0
+     - 10,204.9
+     - 69,977
 
 2. Records
 ==========
@@ -477,3 +557,4 @@ The runs that decided something have a record of their own:
 - ``stx_c3.rst``: the hub's per-group controls, the top through its final stage and sign-off (runs S14, C3, S15).
 - ``stx_e1.rst``: the swaps on the final views, the final tile abstract, the slew ECO and the VSS drop's cause (runs V1, E1, S16, S17, G1, W1, C4).
 - ``stx_c5.rst``: both levels rebuilt from an empty build folder on the port fixes, and their sign-off (runs T7, C5, S18, S19, S20).
+- ``stx_c8.rst``: the hold margins of the swap stage, the column kind reset and the port buffers (runs C6, S21, C7, S22, C8, S23).

@@ -13,16 +13,16 @@ stx_tile,synth_cells,27713
 stx_tile,timed_endpoints,23130
 stx_tile,wire_length_um,144040
 stx_top,bench_cycles_per_column,4615
-stx_top,cell_area_um2,10237.3
+stx_top,cell_area_um2,10204.9
 stx_top,core_area_um2,116584
 stx_top,die_area_um2,117778
-stx_top,excepted_endpoints,4565
+stx_top,excepted_endpoints,4589
 stx_top,exceptions,25
-stx_top,hold_slack_ns,0.003452
+stx_top,hold_slack_ns,0.002357
 stx_top,max_delays_ns,0.833
 stx_top,period_ns,0.833
-stx_top,power_mw,192.937
-stx_top,setup_slack_ns,0.002137
-stx_top,synth_cells,57364
+stx_top,power_mw,192.914
+stx_top,setup_slack_ns,0.006995
+stx_top,synth_cells,57144
 stx_top,timed_endpoints,59070
-stx_top,wire_length_um,1.09074e+06
+stx_top,wire_length_um,1.07977e+06

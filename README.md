@@ -9,41 +9,41 @@ segment height. It is implemented on ASAP7 as one top level, `stx_top`, with
 ten SRAM macros and eight instances of one hardened segment-cost tile,
 `stx_tile`, at a 1.2 GHz compute clock and a 600 MHz fabric clock.
 
-![top level after routing, run C5: tiles west and east, SRAMs in the spine, signal pins on the south edge](runs/images/stx_top_route_c5.png)
+![top level after routing, run C8: tiles west and east as outlines, SRAMs in the spine, signal pins on the south edge](runs/images/stx_top_route_c8.png)
 
-The picture is the present top after its final stage (run C5), with the
-eight tiles, the SRAM macros of the spine and the south pin edge; the
-same top after placement is `runs/images/stx_top_place_c5.png` and the
-routed tile `runs/images/stx_tile_route_t7.png`.
+The picture is the present top after its final stage (run C8), with the
+eight tiles drawn as outlines, the SRAM macros of the spine and the south
+pin edge; run C5's top is `runs/images/stx_top_route_c5.png` and
+`runs/images/stx_top_place_c5.png`, and the routed tile
+`runs/images/stx_tile_route_t7.png`.
 
 **Status: both levels pass the sign-off command on the present databases
-(SIGNOFF PASS, tile S18 and top S20), and three of the project's own
-checks fail (listed below). Release 1.0 stands, with figures from commit
-6a18046, and release 1.1 has not been made.** Both levels were rebuilt from an
-empty build folder on commit 5266fc5 (runs T7 and C5,
-`runs/stx_c5.rst`), with the port fixes of design review CL-11 to CL-13
-and the supply check of CL-14, and the top's final GDS was written 2.5
-hours after the tile's synthesis began. The tile's sign-off S18 passes
-(SIGNOFF PASS, 27 checks). The top meets setup (+2.1 ps at SS) and hold
-(+3.5 ps at FF) in both modes with no pin over the slew limit, its static
-drop is within its share on the package's bump map (VSS 1.482%, VDD
-1.146%), and DRC (on the 242 of 1,209 windows that the check draws), LVS,
-routing and the tile abstract pass: S20 gives SIGNOFF PASS with 29 checks
-(S19, on the same database, failed only on pending rows under which
-nothing failed any more). Three of the project's own checks fail and are
-listed in `signoff/pending`: flat timing misses hold by 0.5 ps on one scan
-input of `u_tile3`, the four-state simulation of the final netlists leaves
-`stx_valid` unknown, and `make views-check` finds the top's Liberty view
-more than the allowed 4 ps pessimistic (never optimistic) on up to 7
-`ahb_hwdata` inputs. So the design is not signed off by the
-specification's measure, which needs those checks too. The RTL is frozen
-(see RTL freeze).
+(SIGNOFF PASS, tile S24 and top S25), and every check of the project's own
+passes on them.** The tile is that of run T7. The top was rebuilt from
+synthesis as run C8 (`runs/stx_c8.rst`) with the hub's column kind reset
+(design review CL-15), buffers at the pins of inputs that placement had
+reached from far away (CL-18) and a 5 ps hold margin in the swap stage
+into the tiles and from the input ports (CL-16, CL-17). The top meets
+setup (+7.0 ps at SS) and hold (+2.4 ps at FF) in both modes with no pin
+over the slew limit, and its static drop is within its share on the
+package's bump map (VSS 1.489%, VDD 1.156%). The first run on C8 (S23)
+failed only on `levels`, because the tile's run S18 predated the hub RTL
+change that the tile's bench reads; the tile's run S24 on the same
+database and the top's run S25 after it pass. Flat timing of both levels
+passes (hold +2.4 ps top only, +28.9 ps into a tile and +7.7 ps inside a
+tile at FF), the four-state simulation of the final netlists passes, and
+`make views-check` passes, with the top's Liberty view at most 0.40 ps
+pessimistic where C5's was 7.56 ps. The levels were not made by one `make
+signoff` from a clean checkout, and the `tile_early_views` row stays open
+as a fault of the sign-off command (see Open items). Release 1.0 stands,
+with figures from commit 6a18046, and release 1.1 has not been made. The
+RTL is frozen (see RTL freeze).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with what was
 measured at release 1.0 and, in the rows marked "present flow", with
-runs T7 and C5 and their sign-off runs S18 and S19. Each figure names the run that gave
+runs T7 and C8 and their sign-off runs S23 to S25. Each figure names the run that gave
 it and the commit it was made from; runs are listed in `runs/runs.rst`.
 Figures that rest on the SRAMs' typical-only views are estimates. The
 present flow no longer rebuilds release 1.0's top.
@@ -63,18 +63,18 @@ present flow no longer rebuilds release 1.0's top.
 | Top setup at SS, hold at FF | at least 0 | func -12.5 ps at SS (1 of 29,408 endpoints), +102.8 ps at TT, +128.6 ps at FF; shift +13.3 ps at SS; hold +4.2 ps at FF in both modes (sign-off, extracted) | S13, 6a18046 |
 | Top slew | at most 320 ps | no pin over (1 pin at 376 ps in P4) | S13, 6a18046 |
 | Top static IR drop | at most 1.5% (top's share of 2%) | VDD 1.17% (8.2 mV), VSS 1.508% (10.6 mV at `u_tile7`) | S13, 6a18046 |
-| Drop of both levels | at most 2% a rail | release 1.0: VDD 1.59%, VSS 1.80% (fails on the top's share); present flow: VDD 1.560%, VSS 1.777%, pass | `make ir-sum`: S13 and R13, 6a18046; S18 and S19, 5266fc5 |
-| Top sign-off, present flow | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC 0 on the 242 of 1,209 windows drawn, LVS, routing and macros against the final tile abstract, levels, bench, gatesim, coverage, mutants, equiv, rtl, crossings, electrical, ir, power 192.9 mW); S19 on the same database failed only on four stale pending rows, removed before S20 | S19 and S20 on C5, 5266fc5 |
-| Top setup and hold, present flow | at least 0 | func +2.1 ps at SS, +133.2 ps at TT, +201.4 ps at FF; shift +70.8 ps at SS; hold +16.6 ps at SS, +9.0 ps at TT, +3.5 ps at FF in both modes (sign-off, extracted) | S19 on C5, 5266fc5 |
-| Top slew, present flow | at most 320 ps | no pin over at any corner (sign-off `electrical`) | S19 on C5, 5266fc5 |
-| Top static IR drop, present flow | at most 1.5% | on the package's bump map (16 um bumps on a 38.88 x 50.4 um grid): VSS 1.4817% (10.4 mV), VDD 1.146% (8.02 mV), both worst at `u_sram_queue.u_macro`, at 192.9 mW | S19 on C5, 5266fc5 (sign-off configuration of b7437ff) |
-| Top mutants and coverage | 26 of 30 and 14 of 20; 90% | mutants 26 of 30 and 17 of 20; coverage 99.6% of lines and 98.4% of branches | S19, 5266fc5 |
-| Four-state reset, netlists | no control output unknown | release 1.0: pass on the final netlists of both levels; present flow: the RTL passes, the final netlists fail (`stx_valid` unknown from 4,256 ns, see Open items) | `make xprop` in S13, 6a18046; on C5 and T7, 5266fc5 |
+| Drop of both levels | at most 2% a rail | release 1.0: VDD 1.59%, VSS 1.80% (fails on the top's share); present flow: VDD 1.570%, VSS 1.785%, pass | `make ir-sum`: S13 and R13, 6a18046; S18 and S23, 4890d49 |
+| Top sign-off, present flow | SIGNOFF PASS | S25: SIGNOFF PASS, 29 checks (DRC 0 on the 242 of 1,209 windows drawn, LVS, routing and macros against the final tile abstract, levels against the tile's S24, bench, gatesim, coverage, mutants, equiv, rtl, crossings, electrical, ir, power 192.9 mW); S23 on the same database failed only on levels, against the tile's older run S18 | S23 and S25 on C8, 4890d49 |
+| Top setup and hold, present flow | at least 0 | func +7.0 ps at SS, +155.6 ps at TT, +235.7 ps at FF; shift +59.6 ps at SS; hold +16.2 ps at SS, +6.7 ps at TT, +2.4 ps at FF in both modes (sign-off, extracted) | S23 on C8, 4890d49 |
+| Top slew, present flow | at most 320 ps | no pin over at any corner (sign-off `electrical`) | S23 on C8, 4890d49 |
+| Top static IR drop, present flow | at most 1.5% | on the package's bump map (16 um bumps on a 38.88 x 50.4 um grid): VSS 1.4894% (10.4 mV), VDD 1.1557% (8.09 mV), both worst at `u_sram_queue.u_macro`, at 192.9 mW | S23 on C8, 4890d49 |
+| Top mutants and coverage | 26 of 30 and 14 of 20; 90% | mutants 26 of 30 and 17 of 20; coverage 99.6% of lines and 98.4% of branches | S23, 4890d49 |
+| Four-state reset, netlists | no control output unknown | release 1.0: pass on the final netlists of both levels; present flow: pass on the final netlists of C8 and T7 (C5's failed: `stx_valid` unknown from 4,256 ns, design review CL-15) | `make xprop` in S13, 6a18046; on C8 and T7, 4890d49 |
 | Flat timing, both levels | setup, hold and slew met | inside a tile +11.8 ps setup, +7.7 ps hold; into a tile -76.1 ps setup; top only -12.4 ps setup, -8.9 ps hold at a scan input; 501 pins over their slew limit at SS behind the tiles' inputs | `make flat-timing` in S13, 6a18046 |
-| Flat timing, present flow | setup, hold and slew met | setup met in both modes (inside a tile +11.9 ps, into +87.4 ps, out +373.5 ps, top only +2.1 ps at SS), no pin over its slew limit; hold misses by 0.5 ps at FF on 2 endpoints, a scan path into `u_tile3` (inside a tile +7.7 ps, out +23.5 ps, top only +5.0 ps) | `make flat-timing` on C5 and T7, 5266fc5 |
+| Flat timing, present flow | setup, hold and slew met | pass in both modes: setup +7.0 ps top only, +84.3 ps into a tile, +379.5 ps out, +11.9 ps inside a tile at SS; hold +2.4 ps top only, +28.9 ps into a tile, +18.5 ps out, +7.7 ps inside a tile at FF; no pin over its slew limit | `make flat-timing` on C8 and T7, 4890d49 |
 | SLVT share | at most 25% of cells | top 1.29%, tile 0.64%, whole block 0.78% | `make vt-top` in S13, 6a18046 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 13 files build; link, pin order and SDC read back; Liberty read-back fails on output hold | `make views`, `make views-check` in S13, 6a18046 |
-| Hand-off views, present flow | GDS, LEF, Liberty, netlist, SPEF, SDC | built from C5's final database; `make views-check` passes the link, the 324 pins in order and both standalone SDCs, and the tile's Liberty (at most 3.20 ps pessimistic), and fails on the top's Liberty: no port optimistic, but up to 7 `ahb_hwdata` inputs 4.0 to 7.6 ps pessimistic against the allowed 4 ps | `make views`, `make views-check` on C5 and T7, 5266fc5 |
+| Hand-off views, present flow | GDS, LEF, Liberty, netlist, SPEF, SDC | built from C8's final database; `make views-check` passes: the link, the 324 pins in order, both standalone SDCs, the tile's Liberty (at most 3.20 ps pessimistic) and the top's (at most 0.40 ps pessimistic), none optimistic and no pin over its limit | `make views`, `make views-check` on C8 and T7, 4890d49 |
 | Tile outline | 1.5:1 at 58% | 107.73 x 71.82 um, 7,737 um2 (goal at most 7,740), 1.500:1, 68.1% routed | S11, 1be8819 |
 | Top outline | 1.25:1, long edge south | 383.616 x 307.020 um, 117,778 um2 (goal at most 117,800), 1.249:1, long edge south | `make floorplan-top` |
 | Channels | at most 12 um | 1.92 to 6.00 um between facing macros, 5.94 um between tiles | `make floorplan-top` on P3 |
@@ -92,7 +92,7 @@ Each exit criterion of the specification is answered in the table below.
 | Simulation shows the turnaround within 12 cycles | 10 cycles from a tile's registering of an end row's last candidate to that row's finished state being used by the next end row, counting the tile port registers: `make turnaround` runs the hub with the eight tiles and the prefix macros on three columns (9,989 checks, no early use of row state) | `make turnaround` at 6a18046 |
 | A script confirms that the south-edge pins match the neighbour's order | `scripts/check_pins.py` (`make check-pins`) finds the 324 signal pins of the placed top on the south edge in the order of `flow/pin_order.txt`; `make views-check` runs it again on the hand-off LEF | CI; S13, 6a18046 |
 | The top GDS and abstract, the netlists, constraints and measured figures are handed over | `make views` builds them from the final databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, both netlists, the SPEF of each level at each extraction corner, a standalone SDC a mode), and `make views-check` reads them back; the figures are in this README, `runs/` and `doc/integration.rst` | S13, 6a18046 |
-| Sign-off passes at every level with these targets met | **Met by the sign-off command, not by every own check.** The tile passes (S18, SIGNOFF PASS) and the top passes (S20, SIGNOFF PASS) on the databases of runs T7 and C5. Flat timing (hold -0.5 ps into `u_tile3`), the four-state simulation of the netlists and the top's Liberty read-back fail (see Open items). Release 1.0's top failed on setup and VSS drop | S18 and S20, 5266fc5; R13, 6a18046 |
+| Sign-off passes at every level with these targets met | **Met on the present databases.** The tile passes (S24, SIGNOFF PASS) and the top passes (S25, SIGNOFF PASS) on the databases of runs T7 and C8, and the project's own checks pass on them (flat timing, four-state simulation of the netlists, scan flushes, views read-back, floorplans, threshold shares, drop sum). The two levels were not made by one `make signoff` from a clean checkout: T7 was built at 5266fc5, and the tile's inputs have not changed since. Release 1.0's top failed on setup and VSS drop | S24 and S25, 4890d49; R13, 6a18046 |
 
 ## RTL freeze
 
@@ -119,7 +119,10 @@ changed the RTL again (CL-11 to CL-13): the AHB slave is idle with
 only at the fourth edge after `fab_rst_n` rises, the reset-flag
 synchronizers are not cleared by the receiving domain's reset, so an
 access that met the compute reset is refused, and the feeder drops a beat
-beyond its credits at the port, before it is counted.
+beyond its credits at the port, before it is counted. The hub's column
+kind register then got a synchronous reset (CL-15), because the netlist
+loads part of the column's prior as that kind AND its inverse, which the
+four-state simulation of the netlists kept unknown.
 
 ## Layout of the repository
 
@@ -251,33 +254,20 @@ command's electrical check.
 
 The items below are open. Those that sign-off judges or the project's own
 checks fail are also rows of `signoff/pending`. `runs/stx_release.rst`
-gives the causes at release 1.0, and `runs/stx_c5.rst` those of the
-present flow.
+gives the causes at release 1.0, and `runs/stx_c5.rst` and
+`runs/stx_c8.rst` those of the present flow.
 
-- Four-state simulation of the final netlists (C5 and T7): `stx_valid` is
-  unknown from 4,256 ns. The backtracker reads records with unknown bits,
-  which the hub writes from the first row on because its transition costs
-  (`u_hub.u_trans.pair_cost_q`) are unknown there in the gates. The prefix
-  SRAMs are written and read with no unknown bit, so the unknowns arise
-  in the hub's or the tiles' gates; the source register was not found.
-  The RTL passes, and sign-off's gatesim passes on the same netlists from
-  three random starts and from all ones, which points at the netlist's
-  X-pessimism (as in design review CL-1) rather than a missing reset, but
-  that is not shown.
-- Flat timing misses hold by 0.5 ps at FF on 2 endpoints, the scan path
-  from `u_hub.g_half[0].u_half.wire_data_q[635]` through the RVT inverter
-  `u_tile3_scan_in_0_drive` into `u_tile3/in_prefix[6]/SI`. The swap stage,
-  which reads the tile's early Liberty view, ended at +1.9 ps hold. The
-  fix (a slower launch flop or a hold buffer on that net) needs a routed
-  ECO and new sign-off runs, which were not made.
-- `make views-check` fails on the top's Liberty view: it is never
-  optimistic, but more than the allowed 4 ps pessimistic on up to 7
-  `ahb_hwdata` inputs (7.56 ps at most, from-min at SS); the cause in the
-  view writer was not looked into.
-- Release 1.1 was not made: `make release` was not run on these databases.
+- Release 1.1 was not made: `make release` was not run on C8's database.
+  The release bars allow no open row, and the `tile_early_views` row below
+  is a fault of the sign-off command.
 - The SRAMs' clock pins arrive after the register mean, which costs their
   read paths setup (the worst path after the clock tree in C5 is an SRAM
   read).
+- The top's swap stage, with both corners loaded, reads the budget of an
+  input port more generously than sign-off (at least 2.6 ps in C7) and the
+  tile's early view about 2.4 ps optimistically (C5). It mends hold on
+  those paths to a 5 ps margin; the cause of the port difference was not
+  looked into.
 - The AHB slave's release window is the fourth fabric edge after
   `fab_rst_n` rises: a transfer at the first to third edge ends OKAY with
   no effect, and read data there is not valid (interface section 4.1).
@@ -291,6 +281,12 @@ present flow.
   was stopped and run again twice for stale pending rows (S19, S20). The
   top's synthesis was started again 12 minutes in for three small RTL
   changes. To the top's final GDS it took 2.5 hours.
+- The present top (C8) was built from synthesis at 4890d49 with `make
+  top-final` on T7's tile, not by one `make signoff` from a clean
+  checkout. Its first route stage was killed out of memory beside a
+  sign-off run (about 21 GB and 10 GB) and ran again alone. The tile's
+  bench reads the whole RTL, so the tile's sign-off must run again after
+  any RTL change before the top's `levels` check can pass (S23, S24).
 - Top IR drop and power rest on the SRAMs' typical-only views and are
   estimates.
 - The four-state simulation runs on a copy of the RTL rewritten by
