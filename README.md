@@ -80,7 +80,7 @@ present flow no longer rebuilds release 1.0's top.
 | Channels | at most 12 um | 1.92 to 6.00 um between facing macros, 5.94 um between tiles | `make floorplan-top` on P3 |
 | South-edge pin order | as `flow/pin_order.txt` | 324 pins match, on the placed top and on the hand-off LEF | `make check-pins` in CI; `make views-check` in S13, 6a18046 |
 | Cells | tile about 28,000; top 57,608 (planned after freeze) | tile 27,713 and top 57,385 as sign-off counts them after synthesis; top 76,905 placed | S13 and R13, 6a18046; P5 |
-| CI time | about 20 minutes | 482 s at 9e51378 in a clean clone with an empty home; 675 s at 74d8ab4 beside the top's and the tile's route stages; 2,844 s at f5514e2 beside two flow runs | `.ci/run` at 9e51378, 74d8ab4 and f5514e2 |
+| CI time | about 20 minutes | 479 s at 5dd6c90 and 482 s at 9e51378 in a clean clone with an empty home; 675 s at 74d8ab4 beside the top's and the tile's route stages; 2,844 s at f5514e2 beside two flow runs | `.ci/run` at 5dd6c90, 9e51378, 74d8ab4 and f5514e2 |
 
 ## Exit criteria
 
